@@ -396,8 +396,9 @@ class ToneStep:
 class Ulsync:
     """Block state seen by the tone stream, the fit engine and the registers"""
 
-    def __init__(self, lanes=2, reference=None):
+    def __init__(self, lanes=2, reference=None, strict=False):
         self.lanes = lanes
+        self.strict = strict
         self.reference = list(reference) if reference is not None else [0] * 256
         self.buffers = [[[[None] * 256 for _ in range(2)] for _ in range(2)] for _ in range(2)]
         self.result_tables = [[None] * MAX_USERS for _ in range(2)]
@@ -417,6 +418,7 @@ class Ulsync:
         self.bound_number = [0, 0]
         self.bound_record = [None, None]
         self.tone_map = [{}, {}]
+        self.written = [set(), set()]
         self.coarse = [[(0, 0)] * MAX_USERS for _ in range(2)]
         self.fit_queue = []
         self.response_count = 0
@@ -495,6 +497,7 @@ class Ulsync:
         self.response_count += 1
         self.coarse[bank] = [(0, 0)] * MAX_USERS
         self.tone_map[bank] = self.build_tone_map(bank)
+        self.written[bank] = set()
         record = {"event": "bound", "bank": bank, "number": self.bound_number[bank], "beats": []}
         self.bound_record[bank] = record
         self.responses.append(record)
@@ -561,6 +564,7 @@ class Ulsync:
             words = [pack_sample(calibrated[a]) << 24 | pack_sample(self.held[a]) for a in range(2)]
             for a in range(2):
                 self.buffers[bank][a][symbol][address] = words[a]
+            self.written[bank].add((symbol, address))
             step.write = (bank, symbol, address, words[0], words[1])
 
         # Accumulate the coarse product
@@ -604,10 +608,13 @@ class Ulsync:
             for n in range(2):
                 memory = self.buffers[bank][a][n]
                 for offset in range(used):
-                    word = memory[(fields["base"] + (offset >> 1)) & 255]
-                    if word is None:
-                        raise UndefinedRead(f"bank {bank} user {user} reads unwritten word "
-                                            f"{(fields['base'] + (offset >> 1)) & 255}")
+                    address = (fields["base"] + (offset >> 1)) & 255
+                    word = memory[address]
+                    # Strict mode refuses words left from an earlier response, because a
+                    # testbench that reorders or resets would see other contents there.
+                    if word is None or (self.strict and (n, address) not in self.written[bank]):
+                        raise UndefinedRead(f"bank {bank} user {user} symbol {n} reads word {address}, "
+                                            f"not written by this response")
                     samples[a, n, offset] = unpack_sample((word >> (24 * (offset & 1))) & 0xFFFFFF)
         return samples, tones[:used]
 
@@ -641,14 +648,14 @@ SCHEDULES = ("sequential", "alternate", "hold")
 
 
 def run_case(allocations, reference, tones, schedule, core_reset_before=(), lanes=2,
-             trace=None, progress=None):
+             trace=None, progress=None, strict=False):
     """Replay a tone stream; returns the per-response records
 
     Before response i is started, the allocation i is loaded. The schedule says how
     far the fit engine has got by then: sequential (every earlier fit done),
     alternate (all but the latest done) or hold (none, results stalled).
     """
-    model = Ulsync(lanes=lanes, reference=reference)
+    model = Ulsync(lanes=lanes, reference=reference, strict=strict)
     response = 0
     for tag, data in tones:
         index, symbol, _ = unpack_tag(tag)
