@@ -172,6 +172,8 @@ def conj_product(a, b):
 
 def cordic_angle(x, y):
     """Vectoring CORDIC: (angle, magnitude, exponent) of x + jy"""
+    # Force A(0, 0) to zero. The micro-rotations alone would return 18182,
+    # because Y >= 0 takes the positive step every time.
     if x == 0 and y == 0:
         return 0, 0, 0
 
@@ -196,6 +198,9 @@ def cordic_angle(x, y):
         else:
             real, imag, angle = real - (imag >> i), imag + (real >> i), angle - step
 
+    # Clamp the level mantissa
+    # Normalized vectors longer than about 39,800 exceed 16 bits after the CORDIC
+    # gain of 1.6468, so the level saturates there (about 6% of random inputs).
     return angle & ANGLE_MASK, min(real >> 2, 65535), exponent
 
 
@@ -239,6 +244,13 @@ def segment_sums(samples, tones, ramp, cfo, segments=None):
             # Round to 14 bits
             result[:, a, n, 0] = (sum_real + 4) >> 3
             result[:, a, n, 1] = (sum_imag + 4) >> 3
+
+            # Check the lane widths
+            for values, bits, name in ((derotated_real, 13, "derotated sample"),
+                                       (derotated_imag, 13, "derotated sample"),
+                                       (sum_real, 17, "segment sum"), (sum_imag, 17, "segment sum")):
+                check_range(int(values.min()), bits, name)
+                check_range(int(values.max()), bits, name)
     return result
 
 
