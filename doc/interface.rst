@@ -618,7 +618,8 @@ BOUND_ALLOC and BOUND_USERS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 BOUND_ALLOCb[u] (0x100 + 0x80·b + 4u) has the fields of NEXT_ALLOC[u], and
-BOUND_USERSb (0x148 + 0x80·b) holds in bits 4:0 the NUM_USERS value as written.
+BOUND_USERSb (0x148 + 0x80·b) holds in bits 4:0 the bound user count, which is
+NUM_USERS limited to 18.
 They are read-only with reset value 0, and they are loaded from NEXT_ALLOC and
 NUM_USERS when a response binds bank b.
 
@@ -742,6 +743,9 @@ before any write of that cycle.
    * - An interrupt event and a write of 1 to the same IRQ_STATUS bit in one
        cycle
      - The bit stays set.
+   * - A response without users and a fitted response complete in one cycle
+     - DONE_COUNT counts both, and LAST_BANK names the bank of the response
+       without users.
    * - A response starts with no bank free
      - Dropped, OVERRUN is raised and its tones are accepted.
    * - A response starts with a free bank and VALID 0
