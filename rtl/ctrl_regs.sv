@@ -28,6 +28,7 @@ module ctrl_regs (
   input  logic         rx_bank,
   input  logic         rx_done,
   input  logic         rx_done_bank,
+  output logic [4:0]   rx_done_users,
 
   // Reference store window
   output logic         ctrl_ref_req,
@@ -54,6 +55,7 @@ module ctrl_regs (
 );
 
   localparam int USERS = 18;
+  localparam int MISC_WORDS = 6;
   localparam logic [31:0] ID_VALUE = 32'h554C5359;
 
   typedef enum logic [2:0] {
@@ -73,7 +75,6 @@ module ctrl_regs (
   logic        access_write;
   logic [31:0] access_wdata;
   logic [9:0]  word;
-  logic [5:0]  alloc_index;
   logic        access_ref;
   logic        write_strobe;
   logic        write_ctrl;
@@ -82,14 +83,14 @@ module ctrl_regs (
   logic        write_alloc_ctrl;
   logic [USERS-1:0] write_next_alloc;
 
-  logic [31:0] misc_value;
-  logic [31:0] alloc_value;
-  logic [31:0] bound_value;
-  logic [31:0] result_value;
-  logic [31:0] misc_read;
-  logic [31:0] alloc_read;
-  logic [31:0] bound_read;
-  logic [31:0] result_read;
+  logic [MISC_WORDS-1:0] misc_select;
+  logic [31:0] misc_word [MISC_WORDS];
+  logic [USERS-1:0] alloc_select;
+  logic [USERS:0] bound_select [2];
+  logic [USERS-1:0] result_select;
+  logic        result_bank_select;
+  logic        result_upper;
+  logic [31:0] read_value;
 
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
@@ -195,7 +196,6 @@ module ctrl_regs (
 
   // Decode the word address
   assign word = access_addr[11:2];
-  assign alloc_index = word[5:0] - 6'd16;
   assign access_ref = (word[9:8] == 2'b01);
   assign write_strobe = (state == DECODE) & access_write;
   assign write_ctrl = write_strobe & (word == 10'h001);
@@ -344,7 +344,8 @@ module ctrl_regs (
   assign fit_resp_number = resp_number[fit_bank];
 
   // Complete a response with no users at its last tone
-  assign empty_done = rx_done & (bound_users[rx_done_bank] == 5'd0);
+  assign rx_done_users = bound_users[rx_done_bank];
+  assign empty_done = rx_done & (rx_done_users == 5'd0);
 
   // Track bank occupancy
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,65 +405,54 @@ module ctrl_regs (
 
   assign status_word = {12'b0, fit_active, rx_active, bank_busy, done_count, 6'b0, any_done, last_bank};
 
-  // Select within each register group
-  always_comb begin
-    misc_value = '0;
-    if (word[9:4] == '0) begin
-      case (word[3:0])
-        4'd0: misc_value = ID_VALUE;
-        4'd1: misc_value = {31'b0, stream_en};
-        4'd2: misc_value = status_word;
-        4'd3: misc_value = {29'b0, irq_status};
-        4'd4: misc_value = {29'b0, irq_enable};
-        4'd5: misc_value = {19'b0, num_users, 7'b0, alloc_valid};
-        default: misc_value = '0;
-      endcase
-    end
-  end
-
-  always_comb begin
-    alloc_value = '0;
-    for (int u = 0; u < USERS; u++) begin
-      if (word[9:6] == 4'b0000 && alloc_index == 6'(u))
-        alloc_value = alloc_unpack(next_alloc[u]);
-    end
-  end
-
-  always_comb begin
-    bound_value = '0;
-    if (word[9:6] == 4'b0001) begin
-      for (int u = 0; u < USERS; u++) begin
-        if (word[4:0] == 5'(u))
-          bound_value = alloc_unpack(bound_alloc[word[5]][u]);
-      end
-      if (word[4:0] == 5'd18)
-        bound_value = {27'b0, bound_users[word[5]]};
-    end
-  end
-
-  always_comb begin
-    result_value = '0;
-    if (word[9:7] == 3'b001) begin
-      for (int u = 0; u < USERS; u++) begin
-        if (word[5:1] == 5'(u))
-          result_value = word[0] ? result_table[word[6]][u][63:32] : result_table[word[6]][u][31:0];
-      end
-    end
-  end
-
-  // Register the group words
+  // Decode the read selects a cycle ahead of the merge
   always_ff @(posedge clk) begin
-    misc_read <= misc_value;
-    alloc_read <= alloc_value;
-    bound_read <= bound_value;
-    result_read <= result_value;
+    for (int i = 0; i < MISC_WORDS; i++)
+      misc_select[i] <= (word == 10'(i));
+    for (int u = 0; u < USERS; u++) begin
+      alloc_select[u] <= (word == 10'(16 + u));
+      result_select[u] <= (word[9:7] == 3'b001) & (word[5:1] == 5'(u));
+    end
+    for (int i = 0; i <= USERS; i++) begin
+      bound_select[0][i] <= (word[9:5] == 5'b00010) & (word[4:0] == 5'(i));
+      bound_select[1][i] <= (word[9:5] == 5'b00011) & (word[4:0] == 5'(i));
+    end
+    result_bank_select <= word[6];
+    result_upper <= word[0];
   end
 
-  // Merge the groups into the read data
+  assign misc_word[0] = ID_VALUE;
+  assign misc_word[1] = {31'b0, stream_en};
+  assign misc_word[2] = status_word;
+  assign misc_word[3] = {29'b0, irq_status};
+  assign misc_word[4] = {29'b0, irq_enable};
+  assign misc_word[5] = {19'b0, num_users, 7'b0, alloc_valid};
+
+  // Merge the selected words
+  always_comb begin
+    read_value = '0;
+    for (int i = 0; i < MISC_WORDS; i++)
+      read_value |= misc_select[i] ? misc_word[i] : '0;
+    for (int u = 0; u < USERS; u++)
+      read_value |= alloc_select[u] ? alloc_unpack(next_alloc[u]) : '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int u = 0; u < USERS; u++)
+        read_value |= bound_select[b][u] ? alloc_unpack(bound_alloc[b][u]) : '0;
+      read_value |= bound_select[b][USERS] ? {27'b0, bound_users[b]} : '0;
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int u = 0; u < USERS; u++) begin
+        if (result_select[u] && result_bank_select == 1'(b))
+          read_value |= result_upper ? result_table[b][u][63:32] : result_table[b][u][31:0];
+      end
+    end
+  end
+
+  // Hold the read data for the bridge
   // Read data has no reset, so the bridge never samples a word torn by a core reset.
   always_ff @(posedge clk) begin
     if (state == SELECT)
-      core_rdata <= misc_read | alloc_read | bound_read | result_read;
+      core_rdata <= read_value;
     else if (state == REF_READ && ctrl_ref_rvalid)
       core_rdata <= ctrl_ref_rdata;
   end
