@@ -1,0 +1,290 @@
+// Coarse estimator
+
+module coarse_estimator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Bind clears the bank's sums
+  input  logic        bind_valid,
+  input  logic        bind_bank,
+
+  // Calibrated tones
+  input  logic        cal_valid,
+  input  logic        cal_bank,
+  input  logic [4:0]  cal_user,
+  input  logic [23:0] cal_x0,
+  input  logic [23:0] cal_x1,
+  input  logic        cal_pair,
+
+  // Fit engine read
+  input  logic        coarse_rd_bank,
+  input  logic [4:0]  coarse_rd_user,
+  output logic [27:0] coarse_rd_i,
+  output logic [27:0] coarse_rd_q
+);
+
+  localparam int USERS = 18;
+
+  // Input stage
+  logic signed [11:0] input_real [2];
+  logic signed [11:0] input_imag [2];
+
+  // Current and previous tone
+  logic               tone_valid;
+  logic               tone_pair;
+  logic               tone_bank;
+  logic [4:0]         tone_user;
+  logic signed [11:0] current_real [2];
+  logic signed [11:0] current_imag [2];
+  logic signed [12:0] current_sum [2];
+  logic signed [12:0] current_difference [2];
+  logic               previous_clk;
+  logic signed [11:0] previous_real [2];
+  logic signed [12:0] previous_sum [2];
+  logic signed [12:0] previous_difference [2];
+
+  // Partial products
+  logic               partial_valid;
+  logic               partial_bank;
+  logic [4:0]         partial_user;
+  logic signed [18:0] shared_high [2];
+  logic signed [18:0] shared_low [2];
+  logic signed [18:0] real_high [2];
+  logic signed [18:0] real_low [2];
+  logic signed [18:0] imag_high [2];
+  logic signed [18:0] imag_low [2];
+  logic signed [26:0] product_real [2];
+  logic signed [26:0] product_imag [2];
+
+  // Rounded products
+  logic               rounded_valid;
+  logic               rounded_bank;
+  logic [4:0]         rounded_user;
+  logic signed [18:0] rounded_real [2];
+  logic signed [18:0] rounded_imag [2];
+  logic signed [19:0] tone_step_real;
+  logic signed [19:0] tone_step_imag;
+  logic               chained;
+  logic               rounded_chained;
+  logic [USERS-1:0]   target [2];
+  logic [1:0]         rounded_reading;
+  logic [USERS-1:0]   rounded_target [2];
+  logic signed [20:0] merged_step_real;
+  logic signed [20:0] merged_step_imag;
+
+  // Sums and their update
+  logic [27:0]        sum_real [2][USERS];
+  logic [27:0]        sum_imag [2][USERS];
+  logic [27:0]        bank_real [2];
+  logic [27:0]        bank_imag [2];
+  logic               update_valid;
+  logic               update_bank;
+  logic [4:0]         update_user;
+  logic signed [19:0] update_tone_real;
+  logic signed [19:0] update_tone_imag;
+  logic signed [20:0] update_step_real;
+  logic signed [20:0] update_step_imag;
+  logic [27:0]        update_old_real;
+  logic [27:0]        update_old_imag;
+  logic [27:0]        updated_real;
+  logic [27:0]        updated_imag;
+
+  // Split the samples
+  assign input_real[0] = cal_x0[23:12];
+  assign input_imag[0] = cal_x0[11:0];
+  assign input_real[1] = cal_x1[23:12];
+  assign input_imag[1] = cal_x1[11:0];
+
+  // Register the tone with its pre-additions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tone_valid <= 1'b0;
+    else
+      tone_valid <= cal_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    tone_pair <= cal_pair;
+    tone_bank <= cal_bank;
+    tone_user <= cal_user;
+    for (int a = 0; a < 2; a++) begin
+      current_real[a] <= input_real[a];
+      current_imag[a] <= input_imag[a];
+      current_sum[a] <= 13'(input_real[a]) + 13'(input_imag[a]);
+      current_difference[a] <= 13'(input_real[a]) - 13'(input_imag[a]);
+    end
+  end
+
+  // Keep the tone as the next tone's previous one
+  clock_gate previous_gate (
+    .clk(clk),
+    .enable(tone_valid),
+    .test_enable(scan_en),
+    .gclk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_real <= current_real;
+    previous_sum <= current_sum;
+    previous_difference <= current_difference;
+  end
+
+  // Multiply by the upper seven and lower six bits of each pre-added term
+  // x * conj(p) takes three products: shared = pI (xI + xQ), real = shared - xQ (pI - pQ),
+  // imaginary = shared - xI (pI + pQ).
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      shared_high[a] <= previous_real[a] * $signed(current_sum[a][12:6]);
+      shared_low[a] <= previous_real[a] * $signed({1'b0, current_sum[a][5:0]});
+      real_high[a] <= current_imag[a] * $signed(previous_difference[a][12:6]);
+      real_low[a] <= current_imag[a] * $signed({1'b0, previous_difference[a][5:0]});
+      imag_high[a] <= current_real[a] * $signed(previous_sum[a][12:6]);
+      imag_low[a] <= current_real[a] * $signed({1'b0, previous_sum[a][5:0]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      partial_valid <= 1'b0;
+    else
+      partial_valid <= tone_valid & tone_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    partial_bank <= tone_bank;
+    partial_user <= tone_user;
+  end
+
+  // Sum the partial products and round
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      product_real[a] = (27'(shared_high[a]) <<< 6) + 27'(shared_low[a])
+                      - (27'(real_high[a]) <<< 6) - 27'(real_low[a]) + 27'sd128;
+      product_imag[a] = (27'(shared_high[a]) <<< 6) + 27'(shared_low[a])
+                      - (27'(imag_high[a]) <<< 6) - 27'(imag_low[a]) + 27'sd128;
+    end
+  end
+
+  // Find a step that will still be in flight to the same sum
+  assign chained = rounded_valid & (rounded_bank == partial_bank) & (rounded_user == partial_user);
+
+  // Decode the sum to read
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int u = 0; u < USERS; u++)
+        target[b][u] = partial_valid & (partial_bank == 1'(b)) & (partial_user == 5'(u));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounded_valid <= 1'b0;
+      rounded_chained <= 1'b0;
+      rounded_reading <= '0;
+      rounded_target <= '{default: '0};
+    end else begin
+      rounded_valid <= partial_valid;
+      rounded_chained <= partial_valid & chained;
+      rounded_reading <= {partial_valid & partial_bank, partial_valid & ~partial_bank};
+      rounded_target <= target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rounded_bank <= partial_bank;
+    rounded_user <= partial_user;
+    for (int a = 0; a < 2; a++) begin
+      rounded_real[a] <= product_real[a][26:8];
+      rounded_imag[a] <= product_imag[a][26:8];
+    end
+  end
+
+  // Add the antennas
+  assign tone_step_real = 20'(rounded_real[0]) + 20'(rounded_real[1]);
+  assign tone_step_imag = 20'(rounded_imag[0]) + 20'(rounded_imag[1]);
+
+  // Fold in the step still being written to the same sum
+  // The sum read in this stage misses the update of the tone one ahead, so that
+  // tone's step is added again here.
+  assign merged_step_real = 21'(tone_step_real) + (rounded_chained ? 21'(update_tone_real) : 21'sd0);
+  assign merged_step_imag = 21'(tone_step_imag) + (rounded_chained ? 21'(update_tone_imag) : 21'sd0);
+
+  // Read the sums
+  // The update and the fit engine never address the same bank, because the fit
+  // of a bank starts only after its last update.
+  for (genvar b = 0; b < 2; b++) begin : bank_read
+    always_comb begin
+      bank_real[b] = '0;
+      bank_imag[b] = '0;
+      for (int u = 0; u < USERS; u++) begin
+        logic selected;
+        selected = rounded_reading[b] ? rounded_target[b][u] : (coarse_rd_user == 5'(u));
+        bank_real[b] = bank_real[b] | ({28{selected}} & sum_real[b][u]);
+        bank_imag[b] = bank_imag[b] | ({28{selected}} & sum_imag[b][u]);
+      end
+    end
+  end
+
+  // Register the fit engine's read
+  always_ff @(posedge clk) begin
+    coarse_rd_i <= bank_real[coarse_rd_bank];
+    coarse_rd_q <= bank_imag[coarse_rd_bank];
+  end
+
+  // Advance to the update stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      update_valid <= 1'b0;
+    else
+      update_valid <= rounded_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    update_bank <= rounded_bank;
+    update_user <= rounded_user;
+    update_tone_real <= tone_step_real;
+    update_tone_imag <= tone_step_imag;
+    update_step_real <= merged_step_real;
+    update_step_imag <= merged_step_imag;
+    update_old_real <= bank_real[rounded_bank];
+    update_old_imag <= bank_imag[rounded_bank];
+  end
+
+  // Accumulate with 28-bit wrap
+  assign updated_real = update_old_real + 28'(update_step_real);
+  assign updated_imag = update_old_imag + 28'(update_step_imag);
+
+  // Write one sum, or clear a bank at bind
+  for (genvar b = 0; b < 2; b++) begin : bank_sums
+    logic        clear;
+    logic [27:0] write_real;
+    logic [27:0] write_imag;
+
+    assign clear = bind_valid & (bind_bank == 1'(b));
+    assign write_real = clear ? 28'd0 : updated_real;
+    assign write_imag = clear ? 28'd0 : updated_imag;
+
+    for (genvar u = 0; u < USERS; u++) begin : user_sum
+      logic        sum_clk;
+      logic [27:0] total_real;
+      logic [27:0] total_imag;
+
+      clock_gate sum_gate (
+        .clk(clk),
+        .enable(clear | (update_valid & (update_bank == 1'(b)) & (update_user == 5'(u)))),
+        .test_enable(scan_en),
+        .gclk(sum_clk)
+      );
+
+      always_ff @(posedge sum_clk) begin
+        total_real <= write_real;
+        total_imag <= write_imag;
+      end
+
+      assign sum_real[b][u] = total_real;
+      assign sum_imag[b][u] = total_imag;
+    end
+  end
+
+endmodule
