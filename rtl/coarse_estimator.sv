@@ -125,9 +125,11 @@ module coarse_estimator (
   );
 
   always_ff @(posedge previous_clk) begin
-    previous_real <= current_real;
-    previous_sum <= current_sum;
-    previous_difference <= current_difference;
+    for (int a = 0; a < 2; a++) begin
+      previous_real[a] <= current_real[a];
+      previous_sum[a] <= current_sum[a];
+      previous_difference[a] <= current_difference[a];
+    end
   end
 
   // Multiply by the upper seven and lower six bits of each pre-added term
@@ -182,12 +184,14 @@ module coarse_estimator (
       rounded_valid <= 1'b0;
       rounded_chained <= 1'b0;
       rounded_reading <= '0;
-      rounded_target <= '{default: '0};
+      for (int b = 0; b < 2; b++)
+        rounded_target[b] <= '0;
     end else begin
       rounded_valid <= partial_valid;
       rounded_chained <= partial_valid & chained;
       rounded_reading <= {partial_valid & partial_bank, partial_valid & ~partial_bank};
-      rounded_target <= target;
+      for (int b = 0; b < 2; b++)
+        rounded_target[b] <= target[b];
     end
   end
 
@@ -214,14 +218,18 @@ module coarse_estimator (
   // The update and the fit engine never address the same bank, because the fit
   // of a bank starts only after its last update.
   for (genvar b = 0; b < 2; b++) begin : bank_read
+    logic [USERS-1:0] selected;
+
+    for (genvar u = 0; u < USERS; u++) begin : user_select
+      assign selected[u] = rounded_reading[b] ? rounded_target[b][u] : (coarse_rd_user == 5'(u));
+    end
+
     always_comb begin
       bank_real[b] = '0;
       bank_imag[b] = '0;
       for (int u = 0; u < USERS; u++) begin
-        logic selected;
-        selected = rounded_reading[b] ? rounded_target[b][u] : (coarse_rd_user == 5'(u));
-        bank_real[b] = bank_real[b] | ({28{selected}} & sum_real[b][u]);
-        bank_imag[b] = bank_imag[b] | ({28{selected}} & sum_imag[b][u]);
+        bank_real[b] = bank_real[b] | ({28{selected[u]}} & sum_real[b][u]);
+        bank_imag[b] = bank_imag[b] | ({28{selected[u]}} & sum_imag[b][u]);
       end
     end
   end

@@ -109,7 +109,7 @@ module ltf_buffers (
 
 `ifndef SYNTHESIS
   // Check that the ingress and the fit engine never share a bank
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!in_reset)
       assert (!(buf_wr_en && buf_rd_req && buf_wr_bank == buf_rd_bank))
         else $error("ltf_buffers: write and read of bank %0d in one cycle", buf_wr_bank);

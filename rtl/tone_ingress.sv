@@ -48,15 +48,55 @@ module tone_ingress (
 
   localparam int USERS = 18;
 
-  // A filled response reports its end once its last coarse update has landed:
-  // seven stages to the calibrated tone and five in the coarse estimator.
+  // rx_done of a filled response rises with the write of its last coarse sum update,
+  // seven stages to the calibrated tone and five more in the coarse estimator.
   localparam int DONE_DELAY = 11;
 
   // First tone of each RU
-  localparam int LOW_26 [18] = '{-243, -217, -189, -163, -136, -109, -83, -55, -29,
-                                 4, 30, 58, 84, 111, 138, 164, 192, 218};
-  localparam int LOW_52 [8] = '{-243, -189, -109, -55, 4, 58, 138, 192};
-  localparam int LOW_106 [4] = '{-243, -109, 4, 138};
+  function automatic int low_26(input int index);
+    case (index)
+      0: return -243;
+      1: return -217;
+      2: return -189;
+      3: return -163;
+      4: return -136;
+      5: return -109;
+      6: return -83;
+      7: return -55;
+      8: return -29;
+      9: return 4;
+      10: return 30;
+      11: return 58;
+      12: return 84;
+      13: return 111;
+      14: return 138;
+      15: return 164;
+      16: return 192;
+      default: return 218;
+    endcase
+  endfunction
+
+  function automatic int low_52(input int index);
+    case (index)
+      0: return -243;
+      1: return -189;
+      2: return -109;
+      3: return -55;
+      4: return 4;
+      5: return 58;
+      6: return 138;
+      default: return 192;
+    endcase
+  endfunction
+
+  function automatic int low_106(input int index);
+    case (index)
+      0: return -243;
+      1: return -109;
+      2: return 4;
+      default: return 138;
+    endcase
+  endfunction
 
   typedef enum logic [1:0] {
     IDLE,
@@ -286,8 +326,10 @@ module tone_ingress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       frame_state <= IDLE;
+    else if (start_bind)
+      frame_state <= BOUND;
     else if (start_tone)
-      frame_state <= start_bind ? BOUND : DROPPED;
+      frame_state <= DROPPED;
     else if (end_tone)
       frame_state <= IDLE;
   end
@@ -354,7 +396,7 @@ module tone_ingress (
         rx_done_bank <= bind_bank;
       else if (waiting_done)
         rx_done_bank <= waiting_bank;
-      else
+      else if (late_done)
         rx_done_bank <= late_bank;
       waiting_done <= late_done & (empty_end | waiting_done);
       waiting_bank <= late_bank;
@@ -405,7 +447,7 @@ module tone_ingress (
     slot_26_valid = 1'b0;
     slot_26 = '0;
     for (int i = 0; i < 18; i++) begin
-      if (int'(grid_index) >= LOW_26[i] && int'(grid_index) <= LOW_26[i] + 25) begin
+      if (int'(grid_index) >= low_26(i) && int'(grid_index) <= low_26(i) + 25) begin
         slot_26_valid = 1'b1;
         slot_26 = slot_26 | 5'(i);
       end
@@ -413,7 +455,7 @@ module tone_ingress (
     slot_52_valid = 1'b0;
     slot_52 = '0;
     for (int i = 0; i < 8; i++) begin
-      if (int'(grid_index) >= LOW_52[i] && int'(grid_index) <= LOW_52[i] + 51) begin
+      if (int'(grid_index) >= low_52(i) && int'(grid_index) <= low_52(i) + 51) begin
         slot_52_valid = 1'b1;
         slot_52 = slot_52 | 3'(i);
       end
@@ -421,7 +463,7 @@ module tone_ingress (
     slot_106_valid = 1'b0;
     slot_106 = '0;
     for (int i = 0; i < 4; i++) begin
-      if (int'(grid_index) >= LOW_106[i] && int'(grid_index) <= LOW_106[i] + 105) begin
+      if (int'(grid_index) >= low_106(i) && int'(grid_index) <= low_106(i) + 105) begin
         slot_106_valid = 1'b1;
         slot_106 = slot_106 | 2'(i);
       end
@@ -533,17 +575,17 @@ module tone_ingress (
     case (offset_size)
       3'd0: begin
         for (int i = 0; i < 18; i++)
-          first_position = first_position | ((offset_ru == 5'(i)) ? grid_of(LOW_26[i]) : 9'd0);
+          first_position = first_position | ((offset_ru == 5'(i)) ? grid_of(low_26(i)) : 9'd0);
       end
       3'd1: begin
         for (int i = 0; i < 8; i++)
-          first_position = first_position | ((offset_ru == 5'(i)) ? grid_of(LOW_52[i]) : 9'd0);
+          first_position = first_position | ((offset_ru == 5'(i)) ? grid_of(low_52(i)) : 9'd0);
       end
       3'd2: begin
         for (int i = 0; i < 4; i++)
-          first_position = first_position | ((offset_ru == 5'(i)) ? grid_of(LOW_106[i]) : 9'd0);
+          first_position = first_position | ((offset_ru == 5'(i)) ? grid_of(low_106(i)) : 9'd0);
       end
-      3'd3: first_position = offset_ru[0] ? 9'd242 : 9'd0;
+      3'd3: first_position = (offset_ru == 5'd1) ? 9'd242 : 9'd0;
       default: first_position = 9'd0;
     endcase
   end
@@ -653,10 +695,12 @@ module tone_ingress (
     product_pair <= reference_pair;
     product_word <= reference_base + reference_offset[8:1];
     product_odd <= reference_offset[0];
-    product_real <= cleaned_real;
-    product_imag <= cleaned_imag;
-    product_cosine <= cosine;
-    product_sine <= sine;
+    for (int a = 0; a < 2; a++) begin
+      product_real[a] <= cleaned_real[a];
+      product_imag[a] <= cleaned_imag[a];
+      product_cosine[a] <= cosine[a];
+      product_sine[a] <= sine[a];
+    end
   end
 
   // Multiply by the upper and lower five bits of each phasor part
@@ -745,8 +789,8 @@ module tone_ingress (
 
 `ifndef SYNTHESIS
   // Check that no delayed end is lost
-  always_ff @(posedge clk) begin
-    assert (!(waiting_done && empty_end))
+  always @(posedge clk) begin
+    assert (!(waiting_done === 1'b1 && empty_end === 1'b1))
       else $error("tone_ingress: two response ends in one cycle");
   end
 `endif
