@@ -1,0 +1,29 @@
+# Synthesis hook: keep synchronizers, clock gates and SRAM pin registers
+
+# Select quietly and return the names, leaving out the warnings that tee also captures
+proc selected {args} {
+    set lines [split [tee -q -s result.string select -list {*}$args] "\n"]
+    return [lsearch -all -inline -not -regexp $lines {^(Warning:|$)}]
+}
+
+proc keep_cells {module cells} {
+    set found 0
+    foreach name [selected -list-mod $module "$module\$*"] {
+        set cells_found [selected "$name/$cells"]
+        if {[llength $cells_found] == 0} continue
+        setattr -set keep 1 "$name/$cells"
+        incr found [llength $cells_found]
+    }
+    puts "synth_keep: $found cells kept in $module"
+}
+
+# Keep every cell of the synchronizers and clock gates, so that no pass merges or removes one
+foreach module {sync_2ff reset_sync clock_gate} {
+    keep_cells $module c:*
+}
+
+# Keep the SRAM pin registers apart
+# Equal registers of two macros would otherwise merge into one that drives both from afar.
+foreach module {ltf_buffers ref_store sram_256x48 sram_256x32} {
+    keep_cells $module t:\$*dff*
+}
