@@ -90,6 +90,7 @@ module ctrl_regs (
   logic [USERS-1:0] result_select;
   logic        result_bank_select;
   logic        result_upper;
+  logic [63:0] result_value;
   logic [31:0] read_value;
 
   logic [2:0]  irq_status;
@@ -105,8 +106,8 @@ module ctrl_regs (
   logic [31:0] status_word;
 
   logic [17:0] alloc_entry;
-  logic [17:0] next_alloc [USERS];
-  logic [17:0] bound_alloc [2][USERS];
+  logic [USERS-1:0][17:0] next_alloc;
+  logic [USERS-1:0][17:0] bound_alloc [2];
   logic [4:0]  bound_users [2];
   logic [63:0] result_table [2][USERS];
 
@@ -273,9 +274,9 @@ module ctrl_regs (
 
   // Bound tables, copied at bind
   for (genvar b = 0; b < 2; b++) begin : bound_bank
-    logic        bank_clk;
-    logic [17:0] table_alloc [USERS];
-    logic [4:0]  table_users;
+    logic                   bank_clk;
+    logic [USERS-1:0][17:0] table_alloc;
+    logic [4:0]             table_users;
 
     clock_gate bank_gate (
       .clk(clk),
@@ -286,7 +287,7 @@ module ctrl_regs (
 
     always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
-        table_alloc <= '{default: '0};
+        table_alloc <= '0;
         table_users <= '0;
       end else begin
         table_alloc <= next_alloc;
@@ -334,7 +335,8 @@ module ctrl_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bind_count <= '0;
-      resp_number <= '{default: '0};
+      resp_number[0] <= '0;
+      resp_number[1] <= '0;
     end else if (bind_valid) begin
       bind_count <= bind_count + 4'd1;
       resp_number[bind_bank] <= bind_count;
@@ -428,6 +430,17 @@ module ctrl_regs (
   assign misc_word[4] = {29'b0, irq_enable};
   assign misc_word[5] = {19'b0, num_users, 7'b0, alloc_valid};
 
+  // Pick the result entry before its half, to keep the half select off the wide mux
+  always_comb begin
+    result_value = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int u = 0; u < USERS; u++) begin
+        if (result_select[u] && result_bank_select == 1'(b))
+          result_value |= result_table[b][u];
+      end
+    end
+  end
+
   // Merge the selected words
   always_comb begin
     read_value = '0;
@@ -440,12 +453,7 @@ module ctrl_regs (
         read_value |= bound_select[b][u] ? alloc_unpack(bound_alloc[b][u]) : '0;
       read_value |= bound_select[b][USERS] ? {27'b0, bound_users[b]} : '0;
     end
-    for (int b = 0; b < 2; b++) begin
-      for (int u = 0; u < USERS; u++) begin
-        if (result_select[u] && result_bank_select == 1'(b))
-          read_value |= result_upper ? result_table[b][u][63:32] : result_table[b][u][31:0];
-      end
-    end
+    read_value |= result_upper ? result_value[63:32] : result_value[31:0];
   end
 
   // Hold the read data for the bridge
