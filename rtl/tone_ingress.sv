@@ -357,14 +357,18 @@ module tone_ingress (
   // tone of a response sees the new table and the last tone of the one before
   // still sees its own.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       rx_bank <= 1'b0;
+    else if (bind_valid)
+      rx_bank <= bind_bank;
+  end
+
+  // Show an open response, bound or dropped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       rx_active <= 1'b0;
-    end else begin
-      if (bind_valid)
-        rx_bank <= bind_bank;
-      rx_active <= (rx_active | bind_valid) & ~bound_end;
-    end
+    else
+      rx_active <= (rx_active | start_tone) & ~end_tone;
   end
 
   // Delay a filled response's end
