@@ -30,10 +30,34 @@ module cordic (
   logic signed [20:0] x;
   logic signed [20:0] y;
   logic        [15:0] z;
-  logic         [3:0] first_step;
-  logic         [3:0] second_step;
-  logic signed [20:0] middle_x;
-  logic signed [20:0] middle_y;
+  logic         [3:0] first_shift;
+  logic         [3:0] second_shift;
+  logic         [4:0] combined_shift;
+  logic               y_negative;
+  logic signed [20:0] shifted_x;
+  logic signed [20:0] shifted_y;
+  logic signed [20:0] second_x;
+  logic signed [20:0] second_y;
+  logic signed [20:0] combined_x;
+  logic signed [20:0] combined_y;
+  logic        [15:0] low_mask;
+  logic        [15:0] low_sum_x;
+  logic        [15:0] low_sum_y;
+  logic               carry_x;
+  logic               carry_y;
+  logic signed [20:0] term_x;
+  logic signed [20:0] term_y;
+  logic signed [20:0] term_middle_x;
+  logic signed [20:0] term_middle_y;
+  logic               middle_negative;
+  logic        [41:0] positive_x_vectors;
+  logic        [41:0] negative_x_vectors;
+  logic        [41:0] positive_y_vectors;
+  logic        [41:0] negative_y_vectors;
+  logic signed [20:0] positive_x;
+  logic signed [20:0] positive_y;
+  logic signed [20:0] negative_x;
+  logic signed [20:0] negative_y;
   logic        [15:0] middle_z;
   logic signed [20:0] next_x;
   logic signed [20:0] next_y;
@@ -58,6 +82,29 @@ module cordic (
       4'd14:   arctangent = 16'd1;
       default: arctangent = 16'd0;
     endcase
+  endfunction
+
+  // Reduce four operands and two low bits to a sum and a carry vector
+  function automatic logic [41:0] carry_save(input logic [20:0] first, input logic [20:0] second,
+                                             input logic [20:0] third, input logic [20:0] fourth,
+                                             input logic first_bit, input logic second_bit);
+    logic [20:0] partial_sum;
+    logic [20:0] partial_carry;
+    partial_sum = first ^ second ^ third;
+    partial_carry = {(first[19:0] & second[19:0]) | (first[19:0] & third[19:0]) |
+                     (second[19:0] & third[19:0]), first_bit};
+    carry_save[20:0] = partial_sum ^ partial_carry ^ fourth;
+    carry_save[41:21] = {(partial_sum[19:0] & partial_carry[19:0]) | (partial_sum[19:0] & fourth[19:0]) |
+                         (partial_carry[19:0] & fourth[19:0]), second_bit};
+  endfunction
+
+  // Add the two vectors and the late carry by selection
+  function automatic logic [20:0] carry_select(input logic [41:0] vectors, input logic late_carry);
+    if (late_carry) begin
+      carry_select = vectors[20:0] + vectors[41:21] + 21'd1;
+    end else begin
+      carry_select = vectors[20:0] + vectors[41:21];
+    end
   endfunction
 
   // Clock gate
@@ -126,26 +173,72 @@ module cordic (
   end
 
   // Rotate twice per cycle
+  // The second micro-rotation needs the middle vector shifted right. A shifted sum equals the sum
+  // of the shifted parts plus the carry out of their low bits, so both micro-rotations reduce to
+  // one multi-operand sum per result, and the sign of the middle y only picks the candidate.
   always_comb begin
-    first_step = {rotation_count, 1'b0};
-    second_step = {rotation_count, 1'b1};
-    if (!y[20]) begin
-      middle_x = x + (y >>> first_step);
-      middle_y = y - (x >>> first_step);
-      middle_z = z + arctangent(first_step);
+    first_shift = {rotation_count, 1'b0};
+    second_shift = {rotation_count, 1'b1};
+    combined_shift = {rotation_count, 2'b01};
+    y_negative = y[20];
+    shifted_x = x >>> first_shift;
+    shifted_y = y >>> first_shift;
+    second_x = x >>> second_shift;
+    second_y = y >>> second_shift;
+    combined_x = x >>> combined_shift;
+    combined_y = y >>> combined_shift;
+    low_mask = (16'd1 << second_shift) - 16'd1;
+
+    // Carry out of the low bits of the middle sums
+    if (y_negative) begin
+      low_sum_x = (16'(x) & low_mask) + (~16'(shifted_y) & low_mask) + 16'd1;
+      low_sum_y = (16'(y) & low_mask) + (16'(shifted_x) & low_mask);
     end else begin
-      middle_x = x - (y >>> first_step);
-      middle_y = y + (x >>> first_step);
-      middle_z = z - arctangent(first_step);
+      low_sum_x = (16'(x) & low_mask) + (16'(shifted_y) & low_mask);
+      low_sum_y = (16'(y) & low_mask) + (~16'(shifted_x) & low_mask) + 16'd1;
     end
-    if (!middle_y[20]) begin
-      next_x = middle_x + (middle_y >>> second_step);
-      next_y = middle_y - (middle_x >>> second_step);
-      next_z = middle_z + arctangent(second_step);
+    carry_x = low_sum_x[second_shift];
+    carry_y = low_sum_y[second_shift];
+
+    // Terms of the middle vector, negated by complement and offset
+    if (y_negative) begin
+      term_x = shifted_x;
+      term_y = ~shifted_y;
+      term_middle_x = ~combined_y;
+      term_middle_y = combined_x;
     end else begin
-      next_x = middle_x - (middle_y >>> second_step);
-      next_y = middle_y + (middle_x >>> second_step);
-      next_z = middle_z - arctangent(second_step);
+      term_x = ~shifted_x;
+      term_y = shifted_y;
+      term_middle_x = combined_y;
+      term_middle_y = ~combined_x;
+    end
+    middle_negative = (y + term_x + (y_negative ? 21'sd0 : 21'sd1)) < 21'sd0;
+
+    // Candidates for either sign of the middle y
+    // The low-bit carries arrive late, so each candidate is formed with and without them.
+    positive_x_vectors = carry_save(x, term_y, second_y, term_middle_y, y_negative, 1'b0);
+    negative_x_vectors = carry_save(x, term_y, ~second_y, ~term_middle_y, y_negative, 1'b1);
+    positive_y_vectors = carry_save(y, term_x, ~second_x, ~term_middle_x, !y_negative, 1'b1);
+    negative_y_vectors = carry_save(y, term_x, second_x, term_middle_x, !y_negative, 1'b0);
+    positive_x = carry_select(positive_x_vectors, carry_y);
+    negative_x = carry_select(negative_x_vectors, !carry_y);
+    positive_y = carry_select(positive_y_vectors, !carry_x);
+    negative_y = carry_select(negative_y_vectors, carry_x);
+
+    // Angle
+    if (y_negative) begin
+      middle_z = z - arctangent(first_shift);
+    end else begin
+      middle_z = z + arctangent(first_shift);
+    end
+    if (middle_negative) begin
+      next_x = negative_x;
+      next_y = negative_y;
+      next_z = middle_z - arctangent(second_shift);
+    end else begin
+      next_x = positive_x;
+      next_y = positive_y;
+      next_z = middle_z + arctangent(second_shift);
     end
   end
 

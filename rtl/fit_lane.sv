@@ -69,12 +69,12 @@ module fit_lane (
   logic signed        [9:0] rotation_cos [2];
   logic signed       [10:0] rotation_negative_sum [2];
   logic signed       [10:0] rotation_difference [2];
+  logic        [3:0] [47:0] frame_samples;
   logic        [3:0] [47:0] transport;
-  logic              [47:0] word [2];
-  logic              [23:0] sample [2];
+  logic              [47:0] next_sample;
+  logic signed       [12:0] transport_sum [2];
   logic signed       [11:0] sample_i [2];
   logic signed       [11:0] sample_q [2];
-  logic signed       [12:0] sample_sum [2];
 
   logic                     multiply_valid;
   logic               [1:0] multiply_sample;
@@ -256,21 +256,34 @@ module fit_lane (
     rotate_end <= index_end;
   end
 
-  // Transport the frame's four words
+  // Order the frame's four words by sample
+  // Each entry holds one antenna and tone for both symbols. The entries shift down one place per
+  // cycle, so the multipliers always take entry 0 and no select lies before them.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int n = 0; n < 2; n++) begin
+        frame_samples[j][n*24 +: 24] = read_data[(2*(j % 2) + n)*48 + 24*(j / 2) +: 24];
+      end
+    end
+    next_sample = capture_stage ? frame_samples[0] : transport[1];
+  end
+
+  // Transport the frame and pre-add its next sample
   always_ff @(posedge gated_clock) begin
     if (capture_stage) begin
-      transport <= read_data;
+      transport <= frame_samples;
+    end else begin
+      transport <= {48'd0, transport[3:1]};
+    end
+    for (int n = 0; n < 2; n++) begin
+      transport_sum[n] <= 13'(signed'(next_sample[n*24+12 +: 12])) + 13'(signed'(next_sample[n*24 +: 12]));
     end
   end
 
-  // Select this cycle's antenna and tone
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      word[n] = transport[{rotate_sample[0], 1'(n)}];
-      sample[n] = rotate_sample[1] ? word[n][47:24] : word[n][23:0];
-      sample_i[n] = sample[n][23:12];
-      sample_q[n] = sample[n][11:0];
-      sample_sum[n] = 13'(sample_i[n]) + 13'(sample_q[n]);
+      sample_i[n] = transport[0][n*24+12 +: 12];
+      sample_q[n] = transport[0][n*24 +: 12];
     end
   end
 
@@ -285,7 +298,7 @@ module fit_lane (
 
   always_ff @(posedge gated_clock) begin
     for (int n = 0; n < 2; n++) begin
-      shared_product[n] <= rotation_cos[n] * sample_sum[n];
+      shared_product[n] <= rotation_cos[n] * transport_sum[n];
       imag_product[n] <= sample_i[n] * rotation_negative_sum[n];
       real_product[n] <= sample_q[n] * rotation_difference[n];
     end
