@@ -17,7 +17,7 @@ module cordic (
   logic               shift_pending;
   logic               rotating;
   logic         [2:0] rotation_count;
-  logic        [39:0] significant;
+  logic        [23:0] significant;
   logic         [4:0] leading_shift;
   logic signed [39:0] held_i;
   logic signed [39:0] held_q;
@@ -84,6 +84,25 @@ module cordic (
     endcase
   endfunction
 
+  // Count the bits of a value by halving
+  function automatic logic [4:0] bit_length(input logic [23:0] value);
+    logic [15:0] half16;
+    logic  [7:0] half8;
+    logic  [3:0] half4;
+    logic  [1:0] half2;
+    logic  [4:0] position;
+    position[4] = (value[23:16] != '0);
+    half16 = position[4] ? {8'd0, value[23:16]} : value[15:0];
+    position[3] = (half16[15:8] != '0);
+    half8 = position[3] ? half16[15:8] : half16[7:0];
+    position[2] = (half8[7:4] != '0);
+    half4 = position[2] ? half8[7:4] : half8[3:0];
+    position[1] = (half4[3:2] != '0);
+    half2 = position[1] ? half4[3:2] : half4[1:0];
+    position[0] = half2[1];
+    bit_length = position + 5'(half2[1] | half2[0]);
+  endfunction
+
   // Reduce four operands and two low bits to a sum and a carry vector
   function automatic logic [41:0] carry_save(input logic [20:0] first, input logic [20:0] second,
                                              input logic [20:0] third, input logic [20:0] fourth,
@@ -107,7 +126,7 @@ module cordic (
     end
   endfunction
 
-  // Clock gate
+  // Gate the rotation clock
   clock_gate rotation_gate (
     .clk         (clk),
     .enable      (start | shift_pending | rotating),
@@ -137,15 +156,8 @@ module cordic (
   end
 
   // Find the shift that brings both parts into 16 bits
-  always_comb begin
-    significant = (vector_i ^ {40{vector_i[39]}}) | (vector_q ^ {40{vector_q[39]}});
-    leading_shift = '0;
-    for (int b = 15; b < 39; b++) begin
-      if (significant[b]) begin
-        leading_shift = 5'(b - 14);
-      end
-    end
-  end
+  assign significant = (vector_i[38:15] ^ {24{vector_i[39]}}) | (vector_q[38:15] ^ {24{vector_q[39]}});
+  assign leading_shift = bit_length(significant);
 
   // Hold the input vector
   always_ff @(posedge gated_clock) begin
@@ -189,7 +201,7 @@ module cordic (
     combined_y = y >>> combined_shift;
     low_mask = (16'd1 << second_shift) - 16'd1;
 
-    // Carry out of the low bits of the middle sums
+    // Take the carries out of the low bits
     if (y_negative) begin
       low_sum_x = (16'(x) & low_mask) + (~16'(shifted_y) & low_mask) + 16'd1;
       low_sum_y = (16'(y) & low_mask) + (16'(shifted_x) & low_mask);
@@ -200,7 +212,7 @@ module cordic (
     carry_x = low_sum_x[second_shift];
     carry_y = low_sum_y[second_shift];
 
-    // Terms of the middle vector, negated by complement and offset
+    // Negate terms by complement and offset
     if (y_negative) begin
       term_x = shifted_x;
       term_y = ~shifted_y;
@@ -214,7 +226,7 @@ module cordic (
     end
     middle_negative = (y + term_x + (y_negative ? 21'sd0 : 21'sd1)) < 21'sd0;
 
-    // Candidates for either sign of the middle y
+    // Form candidates for either middle sign
     // The low-bit carries arrive late, so each candidate is formed with and without them.
     positive_x_vectors = carry_save(x, term_y, second_y, term_middle_y, y_negative, 1'b0);
     negative_x_vectors = carry_save(x, term_y, ~second_y, ~term_middle_y, y_negative, 1'b1);
@@ -225,7 +237,7 @@ module cordic (
     positive_y = carry_select(positive_y_vectors, !carry_x);
     negative_y = carry_select(negative_y_vectors, carry_x);
 
-    // Angle
+    // Step the angle
     if (y_negative) begin
       middle_z = z - arctangent(first_shift);
     end else begin
@@ -242,7 +254,7 @@ module cordic (
     end
   end
 
-  // Rotation registers
+  // Load and rotate the vector
   always_ff @(posedge gated_clock) begin
     if (shift_pending) begin
       x <= 21'(start_x) <<< 2;

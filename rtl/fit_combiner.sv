@@ -55,8 +55,10 @@ module fit_combiner #(
   logic signed      [28:0] shared_product;
   logic signed      [28:0] imag_product;
   logic signed      [28:0] real_product;
-  logic signed      [39:0] term_i;
-  logic signed      [39:0] term_q;
+  logic signed      [39:0] residual_i;
+  logic signed      [39:0] residual_q;
+  logic signed      [39:0] total_i;
+  logic signed      [39:0] total_q;
 
   // Take the segments in order, one lane after the other
   assign available = ready | lane_done;
@@ -162,8 +164,11 @@ module fit_combiner #(
   end
 
   // Sum the products into the residuals
-  assign term_i = 40'(shared_product) - 40'(real_product);
-  assign term_q = 40'(shared_product) + 40'(imag_product);
+  // The residual is selected before the sum, so each component takes one three-operand adder.
+  assign residual_i = product_timing ? timing_sum_i : cfo_sum_i;
+  assign residual_q = product_timing ? timing_sum_q : cfo_sum_q;
+  assign total_i = residual_i + 40'(shared_product) - 40'(real_product);
+  assign total_q = residual_q + 40'(shared_product) + 40'(imag_product);
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -172,11 +177,11 @@ module fit_combiner #(
       timing_sum_i <= '0;
       timing_sum_q <= '0;
     end else if (product_valid && product_timing) begin
-      timing_sum_i <= timing_sum_i + term_i;
-      timing_sum_q <= timing_sum_q + term_q;
+      timing_sum_i <= total_i;
+      timing_sum_q <= total_q;
     end else if (product_valid) begin
-      cfo_sum_i <= cfo_sum_i + term_i;
-      cfo_sum_q <= cfo_sum_q + term_q;
+      cfo_sum_i <= total_i;
+      cfo_sum_q <= total_q;
     end
   end
 

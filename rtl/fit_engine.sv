@@ -63,7 +63,7 @@ module fit_engine #(
   logic                    [15:0] cordic_magnitude;
   logic                     [4:0] cordic_exponent;
 
-  // Scheduler
+  // Schedule users, passes and segments
   fit_scheduler #(
     .LANES (LANES)
   ) scheduler (
@@ -109,7 +109,7 @@ module fit_engine #(
   assign coarse_rd_bank = fit_bank;
   assign buf_rd_bank = fit_bank;
 
-  // Lanes with their sine tables
+  // Derotate in the lanes
   for (genvar k = 0; k < LANES; k++) begin : lanes
     logic        [7:0] sine_index0;
     logic        [7:0] sine_index1;
@@ -168,7 +168,7 @@ module fit_engine #(
     end
   end
 
-  // Combiner
+  // Combine the segment sums
   fit_combiner #(
     .LANES (LANES)
   ) combiner (

@@ -102,7 +102,7 @@ module fit_lane (
   logic signed       [16:0] rounded_i [2][2];
   logic signed       [16:0] rounded_q [2][2];
 
-  // Clock gate
+  // Gate the lane clock
   clock_gate lane_gate (
     .clk         (clk),
     .enable      (segment_load | active | address_stage | capture_stage | phase_valid | index_valid |
@@ -257,16 +257,14 @@ module fit_lane (
   end
 
   // Order the frame's four words by sample
-  // Each entry holds one antenna and tone for both symbols. The entries shift down one place per
-  // cycle, so the multipliers always take entry 0 and no select lies before them.
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      for (int n = 0; n < 2; n++) begin
-        frame_samples[j][n*24 +: 24] = read_data[(2*(j % 2) + n)*48 + 24*(j / 2) +: 24];
-      end
-    end
-    next_sample = capture_stage ? frame_samples[0] : transport[1];
-  end
+  // Samples 0 and 1 are antennas 0 and 1 of the even tone, samples 2 and 3 those of the odd tone,
+  // each with symbol 1 over symbol 0. The entries shift down one place per cycle, so the
+  // multipliers always take entry 0 and no select lies before them.
+  assign frame_samples[0] = {read_data[71:48], read_data[23:0]};
+  assign frame_samples[1] = {read_data[167:144], read_data[119:96]};
+  assign frame_samples[2] = {read_data[95:72], read_data[47:24]};
+  assign frame_samples[3] = {read_data[191:168], read_data[143:120]};
+  assign next_sample = capture_stage ? frame_samples[0] : transport[1];
 
   // Transport the frame and pre-add its next sample
   always_ff @(posedge gated_clock) begin

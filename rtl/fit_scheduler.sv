@@ -89,7 +89,6 @@ module fit_scheduler #(
   prepare_state_t           prepare_state;
   logic                     prepare_trigger;
   logic               [4:0] prepare_user;
-  logic       [17:0] [31:0] alloc_table;
   logic               [2:0] entry_size;
   logic               [4:0] entry_index;
   logic               [7:0] entry_base;
@@ -133,7 +132,7 @@ module fit_scheduler #(
   logic                     crossing;
   logic              [15:0] phase_step;
 
-  // Frame slots
+  // Count the frame slots
   // The slots restart with every pass, which is safe because the lanes are idle then. Lane k
   // loads its segment in slot 4 - LANES + k and makes its first read LANES cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,6 +302,7 @@ module fit_scheduler #(
   end
 
   // Update the ramp and CFO phase
+  // The timing angle is scaled by 5041 as 71 times 71, each step a shift and add.
   assign rounded_step = 16'((scaled_5041 + 29'sd32768) >>> 16);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -376,7 +376,6 @@ module fit_scheduler #(
   // Prepare the next user during the current user's second pass
   assign prepare_trigger = (state == BANK) || (second_start && user + 5'd1 != user_count);
   assign prepare_user = (state == BANK) ? 5'd0 : user + 5'd1;
-  assign alloc_table = fit_alloc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,9 +418,9 @@ module fit_scheduler #(
 
   always_ff @(posedge clk) begin
     if (prepare_trigger) begin
-      entry_size <= alloc_table[prepare_user][2:0];
-      entry_index <= alloc_table[prepare_user][8:4];
-      entry_base <= alloc_table[prepare_user][23:16];
+      entry_size <= fit_alloc[32*prepare_user +: 3];
+      entry_index <= fit_alloc[32*prepare_user + 4 +: 5];
+      entry_base <= fit_alloc[32*prepare_user + 16 +: 8];
     end
     if (prepare_state == PREPARE_LOOKUP) begin
       next_base <= entry_base;
