@@ -195,8 +195,8 @@ module cordic (
     y_negative = y[20];
     shifted_x = x >>> first_shift;
     shifted_y = y >>> first_shift;
-    second_x = x >>> second_shift;
-    second_y = y >>> second_shift;
+    second_x = shifted_x >>> 1;
+    second_y = shifted_y >>> 1;
     combined_x = x >>> combined_shift;
     combined_y = y >>> combined_shift;
     low_mask = (16'd1 << second_shift) - 16'd1;
