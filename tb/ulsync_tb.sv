@@ -21,7 +21,7 @@ module ulsync_tb;
 
   // Register values and fields
   localparam logic [31:0] ID_VALUE = 32'h554C5359;
-  localparam logic [31:0] NEXT_ALLOC_MASK = 32'h00FF0D77;
+  localparam logic [31:0] NEXT_ALLOC_MASK = 32'h00FF0DF7;
   localparam logic [31:0] ALLOC_CTRL_MASK = 32'h00001F01;
   localparam logic [31:0] IRQ_DONE = 32'd1;
   localparam logic [31:0] IRQ_OVERRUN = 32'd2;
@@ -209,6 +209,8 @@ module ulsync_tb;
 
   // Bus master state
   bit bus_busy = 1'b0;
+  int bus_ticket = 0;
+  int bus_serving = 0;
   bit bus_noise = 1'b0;
   int bus_waits = 0;
 
@@ -494,9 +496,11 @@ module ulsync_tb;
     data_phase = 1'b0;
   endfunction
 
-  // Take and give back the bus
+  // Take and give back the bus in request order
   task automatic bus_acquire();
-    while (bus_busy) begin
+    int ticket = bus_ticket;
+    bus_ticket++;
+    while (bus_busy || ticket != bus_serving) begin
       @(posedge clk_fab);
       #(SKEW);
     end
@@ -505,13 +509,22 @@ module ulsync_tb;
 
   function automatic void bus_release();
     bus_busy = 1'b0;
+    bus_serving++;
   endfunction
 
-  // One AHB-Lite transfer, called just after a fabric edge
+  // One AHB-Lite transfer with the bus taken
   task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               input logic [2:0] size, input logic [1:0] transfer,
                               output logic [31:0] read_data, output bit error);
     bus_acquire();
+    bus_cycle(write, address, write_data, size, transfer, read_data, error);
+    bus_release();
+  endtask
+
+  // One AHB-Lite transfer by the bus holder, called just after a fabric edge
+  task automatic bus_cycle(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                           input logic [2:0] size, input logic [1:0] transfer,
+                           output logic [31:0] read_data, output bit error);
     error = 1'b0;
     read_data = '0;
     if (!fab_hreadyout)
@@ -559,7 +572,6 @@ module ulsync_tb;
     data_phase = 1'b0;
     if (bus_noise)
       fab_hwdata = $urandom;
-    bus_release();
   endtask
 
   // Word write expecting OKAY
@@ -931,6 +943,19 @@ module ulsync_tb;
       progress($sformatf("response %0d: result table bank %0d holds its %0d results", response, bank, entries));
   endtask
 
+  // Bound user count of a completed response, unless its bank is bound again
+  task automatic check_bound_users(input int response);
+    logic [31:0] data;
+    int bank = bank_of(response);
+    bus_read(ADDRESS_BOUND_USERS + BOUND_BANK_STRIDE * 12'(bank), data);
+    if (data == 32'(users_of(response)))
+      return;
+    for (int later = response + 1; later < response_count; later++)
+      if (response_started[later] && bank_of(later) == bank && data == 32'(users_of(later)))
+        return;
+    fail($sformatf("BOUND_USERS of bank %0d reads %08h after response %0d of %0d users", bank, data, response, users_of(response)));
+  endtask
+
   // Firmware: allocations ahead of each response, status and result tables after each completion
   task automatic firmware_loop(input int first, input int last);
     logic [31:0] status;
@@ -977,6 +1002,8 @@ module ulsync_tb;
         if (bank_of(response) >= 0 && int'(status[STATUS_LAST_BANK]) != bank_of(response))
           fail($sformatf("STATUS.LAST_BANK %0d after response %0d of bank %0d", status[STATUS_LAST_BANK], response, bank_of(response)));
         progress($sformatf("response %0d completed (count %0d)", response, int'(status[15:8])));
+        if (bank_of(response) >= 0)
+          check_bound_users(response);
         if (check_tables && beat_count[response] > 0)
           check_result_table(response, beat_count[response]);
       end
@@ -1021,6 +1048,17 @@ module ulsync_tb;
       fabric_cycles(1);
       waited++;
     end
+  endtask
+
+  // Poll STATUS after a response's last tone until its fit shows
+  task automatic wait_fitting(input int response);
+    logic [31:0] status;
+    for (int poll = 0; poll < 8; poll++) begin
+      bus_read(ADDRESS_STATUS, status);
+      if (!status[STATUS_RECEIVING] && status[STATUS_FITTING] && status[STATUS_BANK0_BUSY + bank_of(response)])
+        return;
+    end
+    fail($sformatf("STATUS %08h after the last tone of response %0d, expected its bank fitting", status, response));
   endtask
 
   // Wait until STATUS counts at least a number of completed responses
@@ -1154,6 +1192,9 @@ module ulsync_tb;
     core_cycles(6);
     release_core_reset();
     load_case("workload");
+
+    // Bind the last response with a user count above 18, which acts as 18
+    allocation_control[response_count - 1][12:8] = 5'd31;
     configure_reference();
     run_responses(0, response_count - 1);
   endtask
@@ -1222,8 +1263,8 @@ module ulsync_tb;
     progress("write masks hold");
 
     // Apply the VALID rules
-    bus_write(ADDRESS_ALLOC_CTRL, 32'hFFFF_F2FE);
-    check_register(ADDRESS_ALLOC_CTRL, 32'h0000_1200, "ALLOC_CTRL with VALID clear");
+    bus_write(ADDRESS_ALLOC_CTRL, 32'hFFFF_FFFE);
+    check_register(ADDRESS_ALLOC_CTRL, 32'h0000_1F00, "ALLOC_CTRL with VALID clear");
     bus_write(ADDRESS_ALLOC_CTRL, 32'h0000_0501);
     check_register(ADDRESS_ALLOC_CTRL, 32'h0000_0501, "ALLOC_CTRL after setting VALID");
     bus_write(ADDRESS_NEXT_ALLOC + 12'h0C, 32'h0000_0001);
@@ -1302,6 +1343,14 @@ module ulsync_tb;
                          allocation_entry[0][u] & NEXT_ALLOC_MASK, $sformatf("BOUND_ALLOC bank %0d [%0d]", bank, u));
         check_register(ADDRESS_BOUND_USERS + BOUND_BANK_STRIDE * 12'(bank), 32'(allocation_control[0][12:8]),
                        "BOUND_USERS");
+
+        // Edit the allocation while the response is received
+        bus_write(ADDRESS_ALLOC_CTRL, 32'h0);
+        bus_write(ADDRESS_NEXT_ALLOC, 32'h0000_0005);
+        check_register(ADDRESS_NEXT_ALLOC, 32'h0000_0005, "NEXT_ALLOC[0] written while VALID = 0");
+        check_register(ADDRESS_BOUND_ALLOC + BOUND_BANK_STRIDE * 12'(bank), allocation_entry[0][0] & NEXT_ALLOC_MASK,
+                       "BOUND_ALLOC[0] after an edit of NEXT_ALLOC");
+        program_allocation(0);
         for (int m = 242; m < 256; m++) begin
           reference_shadow[m] = {16'(m * 977), 16'(~m)};
           bus_write(ADDRESS_REF + 12'(4 * m), reference_shadow[m]);
@@ -1314,9 +1363,7 @@ module ulsync_tb;
         // Catch the fit just after the last tone
         while (!response_ended[0])
           core_cycles(1);
-        bus_read(ADDRESS_STATUS, status);
-        if (status[STATUS_RECEIVING] || (!status[STATUS_FITTING] && status[15:8] == 8'd0))
-          fail($sformatf("STATUS %08h just after the last tone, expected fitting", status));
+        wait_fitting(0);
       end
     join
     wait_done_count(1, status);
@@ -1521,6 +1568,7 @@ module ulsync_tb;
     logic [31:0] previous;
     logic [31:0] irq_enable;
     int last;
+    bit error;
     load_case("resets");
     reset_both();
     configure_reference();
@@ -1564,20 +1612,22 @@ module ulsync_tb;
         fabric_cycles(5);
 
         // Read in the first cycle after the release
-        bus_release();
         rst_fab_n = 1'b1;
-        bus_read(ADDRESS_REF + 12'(4 * 250), data);
+        bus_cycle(1'b0, ADDRESS_REF + 12'(4 * 250), 32'h0, SIZE_WORD, TRANS_NONSEQ, data, error);
+        bus_release();
+        if (error)
+          fail("read in the first cycle after the fabric reset answered ERROR");
         if (data !== previous && data !== 32'hFAB0_0250)
           fail($sformatf("REF[250] reads %08h after a write cut by the fabric reset", data));
         reference_shadow[250] = data;
         progress("fabric reset in mid-access, the first access after it completed");
-        check_reference("after the fabric reset");
         check_register(ADDRESS_IRQ_ENABLE, irq_enable, "IRQ_ENABLE after the fabric reset");
         check_register(ADDRESS_CTRL, 32'h1, "CTRL after the fabric reset");
 
-        // Reset for one cycle in a write, then write in the first cycle after
+        // Reset for one cycle in a write during the fit, then write in the first cycle after
         while (!response_ended[0])
           core_cycles(1);
+        wait_fitting(0);
         fabric_cycles(1);
         bus_acquire();
         fab_hsel = 1'b1;
@@ -1593,9 +1643,11 @@ module ulsync_tb;
         rst_fab_n = 1'b0;
         bus_idle();
         fabric_cycles(1);
-        bus_release();
         rst_fab_n = 1'b1;
-        bus_write(ADDRESS_REF + 12'(4 * 251), 32'h0251_FAB1);
+        bus_cycle(1'b1, ADDRESS_REF + 12'(4 * 251), 32'h0251_FAB1, SIZE_WORD, TRANS_NONSEQ, data, error);
+        bus_release();
+        if (error)
+          fail("write in the first cycle after the fabric reset answered ERROR");
         reference_shadow[251] = 32'h0251_FAB1;
         bus_read(ADDRESS_IRQ_ENABLE, data);
         if (data !== irq_enable && data !== (IRQ_DONE | IRQ_OVERRUN))
@@ -1603,6 +1655,7 @@ module ulsync_tb;
         irq_enable = data;
         check_register(ADDRESS_REF + 12'(4 * 251), 32'h0251_FAB1, "REF[251] written in the first cycle after the fabric reset");
         progress("one-cycle fabric reset in mid-access, the first write after it completed");
+        check_reference("after the fabric resets");
 
         // Reset while the interrupt is raised
         wait_done_count(1, data);
