@@ -185,6 +185,7 @@ module ulsync_tb;
   bit idle_noise = 1'b0;
   bit slow_firmware = 1'b0;
   bit check_tables = 1'b1;
+  int invalid_response = -1;
 
   // Result monitor state
   int ready_mode = READY_HIGH;
@@ -978,6 +979,10 @@ module ulsync_tb;
           program_allocation(next);
           progress($sformatf("allocation of response %0d programmed", next));
         end
+        if (next == invalid_response) begin
+          bus_write(ADDRESS_ALLOC_CTRL, allocation_control[next] & ~32'h1);
+          progress($sformatf("VALID cleared ahead of response %0d", next));
+        end
         allocation_ready[next] = 1'b1;
         next++;
         continue;
@@ -1141,6 +1146,9 @@ module ulsync_tb;
     ready_released = 1'b0;
     symbol_spacing = 1'b0;
     last = response_count - 1;
+
+    // Start the dropped response with VALID clear too, which still gives OVERRUN alone
+    invalid_response = last;
     arm_responses(0, last, 1'b1);
     fork
       drive_tones(first_tone_of(0), last_tone_of(last));
@@ -1209,6 +1217,7 @@ module ulsync_tb;
 
   // Registers, access rules and the reference store during traffic
   task automatic test_regs();
+    bit error;
     logic [31:0] data;
     logic [31:0] status;
     logic [11:0] unmapped [16] = '{12'h018, 12'h03C, 12'h088, 12'h0FC, 12'h14C, 12'h17C, 12'h1CC, 12'h1FC,
@@ -1296,6 +1305,11 @@ module ulsync_tb;
     bus_ignored(1'b0, TRANS_SEQ, ADDRESS_CTRL, 32'h0);
     check_register(ADDRESS_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after ignored transfers");
     check_register(ADDRESS_CTRL, 32'h1, "CTRL after ignored transfers");
+
+    // Serve a SEQ transfer like a NONSEQ one
+    bus_transfer(1'b0, ADDRESS_ID, 32'h0, SIZE_WORD, TRANS_SEQ, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("SEQ read of ID returns %08h", data));
 
     // Read behind a pipelined write to the same address
     bus_write_then_read(ADDRESS_IRQ_ENABLE, 32'h5, data);
@@ -1443,6 +1457,10 @@ module ulsync_tb;
     // Complete the first response
     run_responses(0, 0);
 
+    // Raise the interrupt so that the core reset must clear it
+    bus_write(ADDRESS_IRQ_ENABLE, IRQ_DONE);
+    wait_irq(1'b1, 4, "DONE before the core reset");
+
     // Start the second response alone
     if (!same_allocation(0, 1))
       program_allocation(1);
@@ -1467,7 +1485,8 @@ module ulsync_tb;
             fabric_cycles(2);
             assert_core_reset();
             progress("core reset asserted in mid-response");
-            core_cycles(12);
+            wait_irq(1'b0, 6, "IRQ_STATUS cleared by the core reset");
+            core_cycles(4);
             waited = 0;
             while (!finished && waited < 20) begin
               fabric_cycles(1);
@@ -1662,7 +1681,16 @@ module ulsync_tb;
         wait_irq(1'b1, 4, "DONE before the fabric reset");
         bus_acquire();
         rst_fab_n = 1'b0;
-        fabric_cycles(3);
+
+        // Offer a write while the fabric is in reset, which must not be taken
+        fab_hsel = 1'b1;
+        fab_haddr = ADDRESS_IRQ_ENABLE;
+        fab_htrans = TRANS_NONSEQ;
+        fab_hwrite = 1'b1;
+        fabric_cycles(1);
+        fab_hwdata = 32'h7;
+        bus_idle();
+        fabric_cycles(2);
         rst_fab_n = 1'b1;
         bus_release();
         fabric_cycles(1);
