@@ -3,17 +3,17 @@
 module fit_combiner #(
   parameter int LANES = 2
 ) (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              pass_start,
-  input  logic                        [5:0] segment_count,
-  input  logic                  [LANES-1:0] lane_done,
-  input  logic [LANES-1:0] [3:0] [27:0]     lane_sums,
-  output logic                              pass_done,
-  output logic signed                [39:0] cfo_sum_i,
-  output logic signed                [39:0] cfo_sum_q,
-  output logic signed                [39:0] timing_sum_i,
-  output logic signed                [39:0] timing_sum_q
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          pass_start,
+  input  logic                    [5:0] segment_count,
+  input  logic              [LANES-1:0] lane_done,
+  input  logic [LANES-1:0] [3:0] [27:0] lane_sums,
+  output logic                          pass_done,
+  output logic signed            [39:0] cfo_sum_i,
+  output logic signed            [39:0] cfo_sum_q,
+  output logic signed            [39:0] timing_sum_i,
+  output logic signed            [39:0] timing_sum_q
 );
 
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
