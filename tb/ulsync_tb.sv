@@ -140,7 +140,6 @@ module ulsync_tb;
   int error_count = 0;
 
   // Case data
-  string case_name;
   logic [59:0] tone_file [MAX_TONES];
   logic [31:0] allocation_file [1 + 19 * MAX_RESPONSES];
   logic [63:0] expect_file [1 + MAX_RESPONSES + MAX_BEATS];
@@ -154,8 +153,6 @@ module ulsync_tb;
   logic [63:0] beat_value [MAX_BEATS];
   int tone_role [MAX_TONES];
   int tone_response [MAX_TONES];
-  int start_tone [MAX_RESPONSES];
-  int symbol1_tone [MAX_RESPONSES];
   int end_tone [MAX_RESPONSES];
   bit dropped [MAX_RESPONSES];
   int schedule = SCHEDULE_SEQUENTIAL;
@@ -168,7 +165,6 @@ module ulsync_tb;
 
   // Stream progress
   longint core_cycle = 0;
-  longint fabric_cycle = 0;
   bit response_started [MAX_RESPONSES];
   bit response_ended [MAX_RESPONSES];
   bit allocation_ready [MAX_RESPONSES];
@@ -236,13 +232,14 @@ module ulsync_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // Start the fabric clock at a phase taken from the seed
   initial begin
-    #3.3;
+    void'($value$plusargs("seed=%d", seed));
+    #(real'((seed * 3301) % 10000) / 1000.0);
     forever #(FABRIC_PERIOD / 2.0) clk_fab = ~clk_fab;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
-  always @(posedge clk_fab) fabric_cycle <= fabric_cycle + 1;
 
   // Watchdog
   initial begin
@@ -383,7 +380,6 @@ module ulsync_tb;
     bit receiving;
     bit symbol1_seen;
     logic [11:0] tag;
-    case_name = name;
     if (name == "workload")
       schedule = SCHEDULE_ALTERNATE;
     else if (name == "overrun")
@@ -451,13 +447,11 @@ module ulsync_tb;
         symbol1_seen = 1'b0;
         tone_role[j] = ROLE_START;
         tone_response[j] = response;
-        start_tone[response] = j;
       end
       else if (receiving) begin
         if (tag[10] && !symbol1_seen) begin
           symbol1_seen = 1'b1;
           tone_role[j] |= ROLE_SYMBOL1;
-          symbol1_tone[response] = j;
         end
         if (tag[10] && tag[11]) begin
           tone_role[j] |= ROLE_END;
@@ -719,6 +713,22 @@ module ulsync_tb;
     @(posedge clk_core);
     #3.0;
     rst_core_n = 1'b0;
+
+    // Check that the reset acts before the next edge
+    #1.0;
+    if (tone_ready || res_valid)
+      fail("tone_ready or res_valid still high 1 ns after rst_core_n fell");
+  endtask
+
+  // Fabric reset alone, asserted just after a fabric edge
+  task automatic assert_fabric_reset();
+    rst_fab_n = 1'b0;
+    bus_idle();
+
+    // Check that the reset acts before the next edge
+    #1.0;
+    if (!fab_hreadyout || fab_hresp || fab_irq)
+      fail("fabric outputs not at their reset values 1 ns after rst_fab_n fell");
   endtask
 
   task automatic release_core_reset();
@@ -1457,7 +1467,8 @@ module ulsync_tb;
     // Complete the first response
     run_responses(0, 0);
 
-    // Raise the interrupt so that the core reset must clear it
+    // Move registers off their reset values and raise the interrupt
+    bus_write(ADDRESS_CTRL, 32'h0);
     bus_write(ADDRESS_IRQ_ENABLE, IRQ_DONE);
     wait_irq(1'b1, 4, "DONE before the core reset");
 
@@ -1520,6 +1531,8 @@ module ulsync_tb;
     for (int u = 0; u < USERS; u++)
       check_register(ADDRESS_NEXT_ALLOC + 12'(4 * u), 32'h0, $sformatf("NEXT_ALLOC[%0d] after the core reset", u));
     check_register(ADDRESS_BOUND_USERS, 32'h0, "BOUND_USERS bank 0 after the core reset");
+    for (int u = 0; u < USERS; u++)
+      check_register(ADDRESS_BOUND_ALLOC + 12'(4 * u), 32'h0, $sformatf("BOUND_ALLOC bank 0 [%0d] after the core reset", u));
     check_register(ADDRESS_BOUND_USERS + BOUND_BANK_STRIDE, 32'h0, "BOUND_USERS bank 1 after the core reset");
     bus_read(ADDRESS_REF + 12'(4 * 250), data);
     if (data !== 32'hC0DE_0250 && (!error || data !== previous))
@@ -1626,8 +1639,7 @@ module ulsync_tb;
         fabric_cycles(2);
         if (fab_hreadyout)
           fail("write to the reference store completed without a wait state");
-        rst_fab_n = 1'b0;
-        bus_idle();
+        assert_fabric_reset();
         fabric_cycles(5);
 
         // Read in the first cycle after the release
@@ -1659,8 +1671,7 @@ module ulsync_tb;
         data_phase = 1'b1;
         fab_hwdata = IRQ_DONE | IRQ_OVERRUN;
         fabric_cycles(3);
-        rst_fab_n = 1'b0;
-        bus_idle();
+        assert_fabric_reset();
         fabric_cycles(1);
         rst_fab_n = 1'b1;
         bus_cycle(1'b1, ADDRESS_REF + 12'(4 * 251), 32'h0251_FAB1, SIZE_WORD, TRANS_NONSEQ, data, error);
@@ -1680,7 +1691,7 @@ module ulsync_tb;
         wait_done_count(1, data);
         wait_irq(1'b1, 4, "DONE before the fabric reset");
         bus_acquire();
-        rst_fab_n = 1'b0;
+        assert_fabric_reset();
 
         // Offer a write while the fabric is in reset, which must not be taken
         fab_hsel = 1'b1;
