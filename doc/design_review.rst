@@ -3,8 +3,8 @@ Design review
 
 This table keeps the faults found in two reviews of the plan. Rows 1 to 11 come
 from engineers who had no part in the plan and were given only the requirements
-and the plan, and rows 12 to 16 from a second review of the revised plan by
-reading it. Each row gives the failing case, its severity, the fix now in the
+and the plan, rows 12 to 16 from a second review of the revised plan by
+reading it, and row 17 from the reference model's channel study. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it.
 
 .. list-table::
@@ -153,3 +153,17 @@ specification, and the test or run that covers it.
        the neighbours balance to. The integration notes in *ULSYNC interface*
        state this.
      - Sign-off timing of the port budgets
+   * - 17
+     - With 13-tone segments the second pass does not improve on the first. The
+       coarse ramp already lies well inside the range of the segment fit, so
+       pass 1 converges and pass 2 reuses the same samples and noise. In the
+       channel study pass 2 was better in 0 of 33 timing cells and worse in 6
+       (two paths up to 200 ns apart, 106 to 484 tones, 10 and 20 dB), and better
+       in 2 of 33 CFO cells.
+     - minor
+     - None yet. Both passes run as planned and the results stay within noise of
+       pass 1. A second pass with a longer baseline (products of segments half
+       an RU apart) cut the timing error 1.4 to 3.5 times on flat channels but
+       raised it 5 to 10 times on two-path channels, so it was not taken. The
+       item stays open in the sign-off pending list.
+     - Reference model channel study (``python3 model/channel_study.py``)
