@@ -309,7 +309,7 @@ module ulsync_tb;
       if (ready_level)
         ready_run = $urandom_range(40, 1);
       else if ($urandom_range(99) < 30)
-        ready_run = $urandom_range(250, 50);
+        ready_run = $urandom_range(1200, 100);
       else
         ready_run = $urandom_range(6, 1);
     end
