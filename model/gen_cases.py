@@ -13,8 +13,8 @@ import sys
 import numpy as np
 
 import channel
-from ulsync_model import (MAX_USERS, RU_TONES, encode_alloc, grid_index, pack_tag, run_case,
-                          unpack_result, unpack_tag)
+from ulsync_model import (MAX_USERS, RU_TONES, SAMPLE_MAX, SAMPLE_MIN, decode_alloc, encode_alloc, grid_index,
+                          pack_tag, pack_tone_data, run_case, unpack_result, unpack_tag)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 EMPTY_CODE = 5
@@ -32,13 +32,14 @@ CASES = {
     "single484": {"seed": 102, "schedule": "sequential", "resets": (),
                   "note": "one 484-tone user in bank 0"},
     "mixed": {"seed": 103, "schedule": "sequential", "resets": (),
-              "note": "two responses of mixed RU sizes with empty RUs and null tones, both in bank 0"},
+              "note": "three responses of mixed RU sizes with empty RUs, null tones and full-scale tones, "
+                      "all in bank 0"},
     "empty": {"seed": 104, "schedule": "sequential", "resets": (),
               "note": "a response with NUM_USERS = 0 (no beats, DONE), then 6 users, both in bank 0"},
     "overrun": {"seed": 105, "schedule": "hold", "resets": (),
                 "note": "3 responses of 18 x 26-tone users, banks 0 and 1, the third dropped (OVERRUN)"},
     "disorder": {"seed": 106, "schedule": "sequential", "resets": (),
-                 "note": "6 users, swapped, duplicated and out-of-range tones"},
+                 "note": "6 users of 26 tones and one of 106 tones, swapped, duplicated and out-of-range tones"},
     "resets": {"seed": 107, "schedule": "sequential", "resets": (2,),
                "note": "3 responses of 8 x 52-tone users; fabric reset during response 0 (no effect), "
                        "core reset during response 1 (its beats are a prefix of those listed), "
@@ -66,6 +67,41 @@ def uniform_allocation(rng, size_code, count):
     pcodes = random_pcodes(rng, count)
     words = RU_TONES[size_code] // 2
     return [encode_alloc(size_code, index, pcodes[index], index * words) for index in range(count)]
+
+
+# Full-scale tones
+# A cleaned sample of (2047, 2047) lies at 45 degrees. The calibration phases 112, 48, 16 and 80
+# turn it to 0, 180, 90 and 270 degrees, beyond 2047 on one axis, so each run of four such tones
+# drives both antennas into both clamps of I and of Q.
+CLAMP_PHASES = ((112, 48), (48, 112), (16, 80), (80, 16))
+
+
+def set_clamp_phases(calibration, first_tones):
+    for first in first_tones:
+        for step, phases in enumerate(CLAMP_PHASES):
+            grid = grid_index(first + step)
+            calibration[0][grid], calibration[1][grid] = phases
+
+
+def drive_full_scale(tones, allocation, signs, first_tones):
+    """Send runs of tones at full scale, each cleaned to (2047, 2047)
+
+    A tone that the ingress negates carries -2048 on I and Q, which only the
+    saturating negation turns into 2047.
+    """
+    owners = channel.tone_owners(allocation)
+    negated = 0
+    for position, (tag, _) in enumerate(tones):
+        index, symbol, _ = unpack_tag(tag)
+        if not any(first <= index < first + len(CLAMP_PHASES) for first in first_tones):
+            continue
+        pcode = decode_alloc(allocation[owners[index]])["pcode"]
+        negate = int(signs[grid_index(index)]) ^ ((pcode >> symbol) & 1)
+        value = SAMPLE_MIN if negate else SAMPLE_MAX
+        tones[position] = (tag, pack_tone_data((value, value), (value, value)))
+        negated += negate
+    if negated == 0:
+        raise RuntimeError("no full-scale tone is negated")
 
 
 def build_response(rng, allocation, calibration, signs, users=None):
@@ -115,10 +151,23 @@ def case_mixed(rng, calibration, signs):
               encode_alloc(4, 0, 2, 0),
               encode_alloc(3, 1, 2, 0)]
 
+    # 106 + upper 242 + 106 + 26, the 242-tone words wrapping past word 255
+    third = [encode_alloc(2, 0, 1, 194),
+             encode_alloc(3, 1, 2, 247),
+             encode_alloc(2, 1, 3, 112),
+             encode_alloc(0, 4, 2, 165)]
+
+    # Put full-scale runs in the first response's 242, 106 and 26-tone RUs
+    full_scale = (-150, 40, 200)
+    set_clamp_phases(calibration, full_scale)
+
     tones = []
-    for allocation, users in ((first, 6), (second, 10)):
-        tones += build_response(rng, allocation, calibration, signs, users)
-    return [allocation_block(6, first), allocation_block(10, second)], tones, "nulls"
+    for allocation, users in ((first, 6), (second, 10), (third, 4)):
+        response = build_response(rng, allocation, calibration, signs, users)
+        if allocation is first:
+            drive_full_scale(response, allocation[:users], signs, full_scale)
+        tones += response
+    return [allocation_block(6, first), allocation_block(10, second), allocation_block(4, third)], tones, "nulls"
 
 
 def case_empty(rng, calibration, signs):
@@ -146,7 +195,7 @@ def find_tone(tones, index, symbol):
 
 
 def case_disorder(rng, calibration, signs):
-    allocation = uniform_allocation(rng, 0, 6)
+    allocation = uniform_allocation(rng, 0, 6) + [encode_alloc(2, 3, 2, 78)]
     tones = build_response(rng, allocation, calibration, signs)
 
     # Swap an even-offset tone with the odd one after it (user 0, offsets 2 and 3)
@@ -163,7 +212,7 @@ def case_disorder(rng, calibration, signs):
     tones.insert(find_tone(tones, 101, 0), (pack_tag(-512, 0, 0), noise[1]))
     tones.insert(find_tone(tones, -129, 1), (pack_tag(-300, 1, 0), noise[2]))
     tones.insert(find_tone(tones, 1, 1), (pack_tag(511, 1, 0), noise[3]))
-    return [allocation_block(6, allocation)], tones, None
+    return [allocation_block(len(allocation), allocation)], tones, None
 
 
 def case_resets(rng, calibration, signs):
