@@ -1,0 +1,413 @@
+# ULSYNC clock tree
+
+source $::env(FLOW_DIR)/session.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/place/ulsync.odb
+read_constraints $::env(FLOW_DIR)/flow.sdc
+source $rc_script
+set_dont_use $dont_use
+set block [ord::get_db_block]
+puts "cts: read [llength [$block getInsts]] instances after [elapsed] s"
+
+# Keep clock inverters beside their registers
+repair_clock_inverters
+
+# Divide the core into the boxes of an H-tree
+# Each level halves its boxes across their longer side, so the five levels end in 32 regions of
+# about 340 um square, and the children of box i are boxes 2i and 2i+1 of the next level.
+set levels 5
+set core [$block getCoreArea]
+set boxes(0) [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+for {set level 1} {$level <= $levels} {incr level} {
+    set boxes($level) {}
+    foreach box $boxes([expr {$level - 1}]) {
+        lassign $box x1 y1 x2 y2
+        if {$x2 - $x1 >= $y2 - $y1} {
+            set middle [expr {($x1 + $x2) / 2}]
+            lappend boxes($level) [list $x1 $y1 $middle $y2] [list $middle $y1 $x2 $y2]
+        } else {
+            set middle [expr {($y1 + $y2) / 2}]
+            lappend boxes($level) [list $x1 $y1 $x2 $middle] [list $x1 $middle $x2 $y2]
+        }
+    }
+}
+proc region_of {inst} {
+    global boxes levels
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set region 0
+    foreach leaf $boxes($levels) {
+        lassign $leaf x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} break
+        incr region
+    }
+    return $region
+}
+
+# Find the core clock's sinks and clock gates
+# A clock gate restarts the H-tree for its registers at the smallest box that holds them all. A
+# feeder buffer beside the trunk buffer two levels up drives the gates of that box, so the feeder,
+# the gate and the buffer after it stand in for the three trunk buffers they bypass.
+set clock_net [$block findNet clk_core]
+set sinks {}
+set gates {}
+set required {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $clock_gate} {
+        lappend sinks $iterm
+        continue
+    }
+    set registers {}
+    set regions {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend registers $load
+            lappend regions [region_of [$load getInst]]
+        }
+    }
+    set regions [lsort -unique -integer $regions]
+    for {set level $levels} {$level > 0} {incr level -1} {
+        set shift [expr {$levels - $level}]
+        if {[lindex $regions 0] >> $shift == [lindex $regions end] >> $shift} break
+    }
+    set index [expr {[lindex $regions 0] >> ($levels - $level)}]
+    lappend gates [list $inst $level $index $registers]
+    if {$level >= 3} {
+        lappend required [list [expr {$level - 3}] [expr {$index >> 3}]]
+    }
+}
+
+# Place a buffer at the centre of every box of an H-tree that leads to a sink
+# A buffer that lands on a macro is moved off it by the legalizer, a few tens of microns at most.
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
+proc place_buffer {name x y} {
+    global block trunk_master
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation [expr {round($x - [$trunk_master getWidth] / 2)}] [expr {round($y - [$trunk_master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+proc centre {level index} {
+    lassign [lindex $::boxes($level) $index] x1 y1 x2 y2
+    return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+proc build_trunk {prefix top_level top_index sinks {required {}}} {
+    global levels node tap_nets trunk_nets taps
+    set live {}
+    set by_region {}
+    set macros {}
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        set region [region_of $inst]
+        set bottom $levels
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend macros $region $iterm
+            set bottom [expr {$levels - 1}]
+        } else {
+            dict lappend by_region $region $iterm
+        }
+        for {set level $top_level} {$level <= $bottom} {incr level} {
+            dict set live $level [expr {$region >> ($levels - $level)}] 1
+        }
+    }
+    foreach box $required {
+        lassign $box bottom index
+        for {set level $top_level} {$level <= $bottom} {incr level} {
+            dict set live $level [expr {$index >> ($bottom - $level)}] 1
+        }
+    }
+    for {set level $top_level} {$level <= $levels && [dict exists $live $level]} {incr level} {
+        foreach index [lsort -integer [dict keys [dict get $live $level]]] {
+            set name [expr {$level == $levels ? "${prefix}_tap_$index" : "${prefix}_trunk_${level}_$index"}]
+            set node($prefix,$level,$index) [place_buffer $name {*}[centre $level $index]]
+            if {$level > $top_level} {
+                set parent $node($prefix,[expr {$level - 1}],[expr {$index / 2}])
+                [$node($prefix,$level,$index) findITerm A] connect [[$parent findITerm X] getNet]
+            }
+            if {$level < $levels} {
+                lappend trunk_nets $name
+            }
+        }
+    }
+    dict for {region iterms} $by_region {
+        set tap $node($prefix,$levels,$region)
+        set tap_net [[$tap findITerm X] getNet]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+        lappend taps $tap
+    }
+
+    # Give each macro a tap of its own beside the region's tap, so that it can be balanced apart
+    dict for {region iterms} $macros {
+        set tap [place_buffer ${prefix}_macro_tap_$region {*}[centre $levels $region]]
+        [$tap findITerm A] connect [[$node($prefix,[expr {$levels - 1}],[expr {$region / 2}]) findITerm X] getNet]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect [[$tap findITerm X] getNet]
+        }
+        lappend taps $tap
+    }
+    return $node($prefix,$top_level,$top_index)
+}
+
+# Build the trunk to the registers and macros
+set trunk_nets {}
+set tap_nets {}
+set taps {}
+set top [build_trunk clock 0 0 $sinks $required]
+puts "cts: trunk placed with [llength $tap_nets] taps for [llength $sinks] sinks"
+
+# Lead the clock from the port to the centre of the H-tree
+# The trunk runs east along the south edge at the port's height and climbs to the centre, with a
+# buffer at least every millimetre of the way and three at least, which the top feeders hang on.
+set longest_span [expr {1000.0 * [$block getDbUnitsPerMicron]}]
+set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set start_x [expr {[$core xMin] + [$trunk_master getWidth]}]
+set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
+lassign [centre 0 0] centre_x centre_y
+set east [expr {$centre_x - $start_x}]
+set north [expr {$centre_y - $start_y}]
+set spans [expr {max(3, int(ceil(($east + $north) / $longest_span)))}]
+set lead [list [place_buffer clock_trunk_root $start_x $start_y]]
+[[lindex $lead 0] findITerm A] connect $clock_net
+lappend trunk_nets clk_core
+for {set span 1} {$span < $spans} {incr span} {
+    set along [expr {($east + $north) * $span / $spans}]
+    if {$along <= $east} {
+        set buffer [place_buffer clock_trunk_lead_$span [expr {$start_x + $along}] $start_y]
+    } else {
+        set buffer [place_buffer clock_trunk_lead_$span $centre_x [expr {$start_y + $along - $east}]]
+    }
+    [$buffer findITerm A] connect [[[lindex $lead end] findITerm X] getNet]
+    lappend trunk_nets [[lindex $lead end] getName]
+    lappend lead $buffer
+}
+[$top findITerm A] connect [[[lindex $lead end] findITerm X] getNet]
+lappend trunk_nets [[lindex $lead end] getName]
+puts "cts: trunk led from the port in $spans spans"
+
+# Place a feeder for the clock gates of each box
+# Above the H-tree the lead buffers count as levels -1, -2 and so on.
+proc feeder {level index} {
+    global node lead feeders trunk_nets
+    if {[info exists feeders($level,$index)]} {
+        return $feeders($level,$index)
+    }
+    set above [expr {$level - 2}]
+    if {$above >= 0} {
+        set position [centre $above [expr {$index >> 2}]]
+    } else {
+        set position [[lindex $lead end+[expr {$above + 1}]] getLocation]
+    }
+    if {$above >= 1} {
+        set feed [[$node(clock,[expr {$above - 1}],[expr {$index >> 3}]) findITerm X] getNet]
+    } elseif {$above == 0} {
+        set feed [[$node(clock,0,0) findITerm A] getNet]
+    } else {
+        set feed [[[lindex $lead end+[expr {$above + 1}]] findITerm A] getNet]
+    }
+    set inst [place_buffer clock_feed_${level}_$index {*}$position]
+    [$inst findITerm A] connect $feed
+    lappend trunk_nets [$inst getName]
+    set feeders($level,$index) $inst
+    return $inst
+}
+
+# Hang each clock gate on its feeder and build an H-tree of its own below it
+set gate_number 0
+foreach gate $gates {
+    lassign $gate inst level index registers
+    set taps_before [llength $tap_nets]
+    set gate_top [build_trunk clock_gate_$gate_number $level $index $registers]
+    lassign [centre $level $index] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[[feeder $level $index] findITerm X] getNet]
+    [$gate_top findITerm A] connect [[$inst findITerm GCLK] getNet]
+    puts [format "cts: clock_gate_%-3d level %d box %-2d %4d registers %2d taps %s" $gate_number $level $index \
+        [llength $registers] [expr {[llength $tap_nets] - $taps_before}] [$inst getName]]
+    incr gate_number
+}
+puts "cts: [array size feeders] feeders for [llength $gates] clock gates"
+
+# Route the trunk at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+
+# Build the trees below the taps and on the fabric clock
+# Liberty's fanout limit of eight binds clock nets too, so a leaf cluster holds eight sinks at most.
+# Only the listed nets get a tree, which keeps the trunk as placed.
+clock_tree_synthesis -clk_nets [join [concat $tap_nets clk_fab]] -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+puts "cts: trees built below [llength $tap_nets] taps after [elapsed] s"
+
+# Legalize the tree buffers
+detailed_placement
+
+# Estimate clock wires as trunk wires
+# The platform's clock wire is a thin lower-metal one, ten times too resistive for the trunk on
+# double-width Metal5 and TopMetal1, which sets the insertion delay. The leaf wires are short, so
+# their resistance matters little.
+set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.2e-4
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# The port budgets count from the mean register arrival, which exists only once the tree does.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_DIR)/flow.sdc
+estimate_parasitics -placement
+puts "cts: constraints read on the propagated tree"
+
+# Latest rising arrival of the core clock at a pin at the slow corner
+proc arrival {pin} {
+    set latest 0.0
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk_core \^} [$path tag]]} {
+            set latest [expr {max($latest, [$path arrival])}]
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Tap that a clock net hangs below
+set tap_names {}
+foreach tap $taps {
+    dict set tap_names [$tap getName] $tap
+}
+proc tap_of {net} {
+    global tap_above tap_names
+    set name [$net getName]
+    if {![info exists tap_above($name)]} {
+        set tap_above($name) ""
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[dict exists $tap_names [$inst getName]]} {
+                set tap_above($name) [$inst getName]
+            } elseif {[$inst findITerm A] ne "NULL"} {
+                set tap_above($name) [tap_of [[$inst findITerm A] getNet]]
+            }
+        }
+    }
+    return $tap_above($name)
+}
+
+# Mean arrival at the registers and macros below each tap
+proc tap_arrivals {} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set tap [tap_of [[sta::sta_to_db_pin $pin] getNet]]
+        if {$tap ne ""} {
+            dict lappend times $tap [arrival $pin]
+        }
+    }
+    return [dict map {tap values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Balance the taps
+# Every tap whose registers see the clock well before the latest tap's gets one more buffer after
+# it in each round, which delays everything below it alike. A buffer adds about 130 ps at the slow
+# corner, so a tap is padded only while it is more than half of that early, and the latest tap of
+# the first round stays the target.
+set tolerance 65e-12
+set pad_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set pads 0
+set target ""
+for {set round 1} {$round <= 12} {incr round} {
+    set means [tap_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    if {$target eq ""} {
+        set target $latest
+    }
+    puts [format "cts: balance round %d, tap means %.3f to %.3f ns" $round [expr {$earliest * 1e9}] [expr {$latest * 1e9}]]
+    set added 0
+    dict for {name mean} $means {
+        if {$target - $mean <= $tolerance} continue
+        set tap [dict get $tap_names $name]
+        set output [$tap findITerm X]
+        set net [$output getNet]
+        set pad [odb::dbInst_create $block $pad_master clock_pad_$pads]
+        $pad setLocation {*}[$tap getLocation]
+        $pad setPlacementStatus PLACED
+        set link [odb::dbNet_create $block clock_pad_$pads]
+        $link setSigType CLOCK
+        $output disconnect
+        $output connect $link
+        [$pad findITerm A] connect $link
+        [$pad findITerm X] connect $net
+        incr pads
+        incr added
+    }
+    if {$added == 0} break
+}
+puts "cts: $pads balancing buffers added"
+
+# Legalize the balancing buffers and read the constraints again
+# The register nearest the mean arrival, which the port budgets count from, may have changed.
+detailed_placement
+estimate_parasitics -placement
+read_constraints $::env(FLOW_DIR)/flow.sdc
+estimate_parasitics -placement
+report_clock_latency -clocks clk_core
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair setup at the slow corner
+# Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist
+# without a single move. Buffering is skipped too, because it strung dozens of single-drive buffers
+# along the CORDIC's paths and then failed on them, while sizing alone reached the same slack.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+puts "cts: setup repaired after [elapsed] s"
+
+# Repair hold at both corners with the delay cells of the hold list
+# Every other buffer is held back for this step only, so that the repair draws on the hold list.
+set held_back {}
+foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
+    set name [get_name $cell]
+    if {$name ni $hold_cells && $name ni $held_back} {
+        lappend held_back $name
+    }
+}
+set_dont_use $held_back
+repair_timing -hold -hold_margin 0.03
+unset_dont_use $held_back
+puts "cts: hold repaired after [elapsed] s"
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing and area
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $build/cts/timing_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $build/cts/timing_fast.rpt
+report_clock_latency -clocks clk_core
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts "cts: [llength [$block getInsts]] instances"
+
+write_db $build/cts/ulsync.odb
+puts "cts: wrote $build/cts/ulsync.odb after [elapsed] s"
