@@ -29,10 +29,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7518
 include $(TECH_DIR)/roles.mk
 
 # Mapping
-# The area script maps for delay here and gave faster logic than the speed script on this kit.
+# ABC's area script maps for delay as well.
 export ABC_AREA = 1
-# The floorplan stage removes ABC's buffers before it sizes the core.
-export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
+# The allocation and result tables are flip-flop arrays by design, the largest of 5,120 bits.
+export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
