@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "floorplan: [llength [$block getInsts]] instances from synthesis"
 
-# Drop ABC's buffers so that the core is sized on logic alone
+# Drop ABC's buffers, as REMOVE_ABC_BUFFERS does in the stock flow, so that the core is sized on
+# logic alone
 remove_buffers
 eliminate_dead_logic
 
@@ -33,7 +34,9 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # Size the core for the starting utilization and a 2:1 outline
-# The margins keep the core origin on the site and row grid, which the tracks start from.
+# The margins keep the core origin on the site and row grid, which the tracks start from. With the
+# die twice as wide as tall, the core width is 2h + 4 margin_y - 2 margin_x for a core height h,
+# and the quadratic below solves for h.
 set utilization 0.52
 set margin_x 10.08
 set margin_y 11.34
@@ -100,10 +103,11 @@ set row_orient(4) R0
 # Place each buffer by its bank, antenna and symbol
 # Bank 0 takes rows 4 and 3 around channel A, bank 1 rows 2 and 1 around channel B; antenna 0 lies
 # above its channel, and symbol 1 in the east column.
-set buffer_name {g_bank\[(\d)\].*g_ant\[(\d)\].*g_sym\[(\d)\]}
 set placed {}
 foreach inst $buffers {
-    if {![regexp $buffer_name [string map {\\ {}} [$inst getName]] -> bank antenna symbol]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {bank\[(\d)\]} $name -> bank] || ![regexp {antenna\[(\d)\]} $name -> antenna]
+        || ![regexp {symbol\[(\d)\]} $name -> symbol]} {
         stage_error "cannot tell bank, antenna and symbol of [$inst getName]"
     }
     set row [expr {4 - 2 * $bank - $antenna}]
@@ -126,6 +130,9 @@ set store_x [expr {$core_x + floor(($west_column - $store_width) / 2 / $site_wid
 set store_y [expr {$core_y + floor(0.62 * $core_height / $row_height) * $row_height}]
 place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0 -exact
 puts [format "floorplan: %-50s R0 at (%.2f, %.2f)" [$store getName] $store_x $store_y]
+
+# Remove the rows under the macros
+cut_rows
 
 # Keep cells off the macros' edges other than the pin edge
 foreach inst [concat $buffers $reference] {
@@ -155,6 +162,31 @@ foreach {lower upper} {1 2 3 4} {
         set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] $y1 [expr {round($x2 * $dbu)}] $y2]
         $blockage setSoft
     }
+}
+
+# Keep each bank's pin and capture registers in its pin channel, clear of the mouths
+# Bank 0 lies around channel A (rows 3 and 4), bank 1 around channel B (rows 1 and 2). Other
+# cells may still use the channels.
+foreach {bank lower upper} {0 3 4 1 1 2} {
+    set region [odb::dbRegion_create $block "channel_bank$bank"]
+    $region setRegionType INCLUSIVE
+    set west_x [expr {$core_x + $west_column + $mouth}]
+    set east_x [expr {$core_x + $west_column + $array_width - $mouth}]
+    set bottom [expr {$core_y + [snap_up [expr {$row_y($lower) + $buffer_height}] $row_height]}]
+    set top [expr {$core_y + floor($row_y($upper) / $row_height) * $row_height}]
+    odb::dbBox_create $region [expr {round($west_x * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($east_x * $dbu)}] [expr {round($top * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match "buffers.bank\\\[$bank\\\].*" $name] || [string match "buffers.capture\\\[$bank\\\]*" $name]} {
+            if {[[$inst getMaster] isBlock]} continue
+            $region addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} { stage_error "no pin or capture register of bank $bank found" }
+    puts "floorplan: $members cells of bank $bank kept in its channel"
 }
 
 # Check the macros
