@@ -19,12 +19,32 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 global_placement -density $density -timing_driven
 puts "place: global placement done after [elapsed] s"
 
+# Pull stray pin and capture registers into their bank's channel
+# The global placer does not keep inclusive regions, so a member that it left outside is moved to
+# the nearest point inside. No group is made for the region: with one, global placement diverges
+# (GPL-0305) and detailed placement pushes every other cell out of the channel.
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set moved 0
+    foreach inst [$region getRegionInsts] {
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        if {$inside_x != $x || $inside_y != $y} {
+            $inst setLocation $inside_x $inside_y
+            incr moved
+        }
+    }
+    puts "place: $moved cells moved into [$region getName]"
+}
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Tie constants near their loads, eight pins a tie cell at most
-# repair_tie_fanout gives every pin its own tie cell, so the loads are grouped along the chains'
-# Hilbert order instead.
+# repair_tie_fanout gives every pin its own tie cell, so the pins, constant ports among them, are
+# grouped along the chains' Hilbert order instead.
 proc split_ties {master_name} {
     global block side half
     set master [[ord::get_db] findMaster $master_name]
@@ -34,13 +54,15 @@ proc split_ties {master_name} {
         set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         set net [$output getNet]
         set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] x y
+        foreach pin [concat [$net getITerms] [$net getBTerms]] {
+            if {[string match *dbITerm* $pin] && ![$pin isInputSignal]} continue
+            set box [$pin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set square [expr {$x >= $half}]
-            set grid_x [expr {min($side - 1, int(($x - $square * $half) * $side / $half))}]
-            set grid_y [expr {min($side - 1, int($y * $side / $half))}]
-            lappend loads [list [expr {$square * $side * $side + [hilbert_index $side $grid_x $grid_y]}] $iterm $x $y]
+            set grid_x [expr {max(0, min($side - 1, int(($x - $square * $half) * $side / $half)))}]
+            set grid_y [expr {max(0, min($side - 1, int($y * $side / $half)))}]
+            lappend loads [list [expr {$square * $side * $side + [hilbert_index $side $grid_x $grid_y]}] $pin $x $y]
         }
         set loads [lsort -integer -index 0 $loads]
         for {set first 0} {$first < [llength $loads]} {incr first 8} {
@@ -80,12 +102,16 @@ check_constraints
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
+estimate_parasitics -placement
 repair_design
-global_connect
 
-# Legalize
+# Legalize, then repair what legalization left and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 puts "place: detailed placement legal after [elapsed] s"
 
@@ -93,6 +119,7 @@ puts "place: detailed placement legal after [elapsed] s"
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $build/place/timing_slow.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack -format summary
 report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
