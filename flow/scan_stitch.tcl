@@ -65,6 +65,8 @@ proc good_end {inst} {
     if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { return 0 }
     return [expr {![is_first_stage $inst]}]
 }
+set first_stages [llength [lmap inst $order {expr {[is_first_stage $inst] ? [$inst getName] : [continue]}}]]
+puts "scan: $first_stages synchronizer first stages and other registers that sample another clock kept off the chain ends"
 for {set chain 0} {$chain < $chains} {incr chain} {
     set last [expr {[llength $members($chain)] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
@@ -113,7 +115,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             [$latch findITerm D] connect $net
             set net [odb::dbNet_create $block "scan_lockup_q_$chain"]
             [$latch findITerm Q] connect $net
-            lassign [$inst getLocation] x y
+            lassign [$previous getLocation] x y
             foreach cell [list $latch $tie] {
                 $cell setLocation $x $y
                 $cell setPlacementStatus PLACED

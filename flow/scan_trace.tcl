@@ -59,9 +59,11 @@ proc clock_domain {inst pin} {
     }
 }
 
-# A synchronizer's first stage takes its D straight from a register of the other clock, or, in a
-# reset synchronizer, takes a constant while a reset port clears it.
+# A synchronizer's first stage is the first_stage register of a sync_2ff. Any other register that
+# takes its D straight from a register of the other clock, or takes a constant while a reset port
+# clears it, is treated alike.
 proc is_first_stage {inst} {
+    if {[string match *.first_stage* [$inst getName]]} { return 1 }
     set driver [net_driver [[$inst findITerm D] getNet]]
     if {$driver eq "NULL" || [string match *dbBTerm* $driver]} { return 0 }
     set source [$driver getInst]
