@@ -84,6 +84,8 @@ if {[llength $columns] == 2 && [llength $rows] == 4} {
     set gap [microns [expr {[lindex $columns 1] - [lindex $columns 0] - $width}]]
     verdict [expr {$gap >= 60.0 && $gap < 61.0}] [format "column gap %.2f um (60)" $gap]
     foreach {lower upper label} {0 1 B 2 3 A} {
+        set channel_box($label) [list [lindex $columns 0] [expr {[lindex $rows $lower] + $height}] \
+            [expr {[lindex $columns 1] + $width}] [lindex $rows $upper]]
         set channel [microns [expr {[lindex $rows $upper] - [lindex $rows $lower] - $height}]]
         verdict [expr {$channel >= 90.0}] [format "channel %s %.2f um between facing macros (90 at least)" $label $channel]
         foreach inst $buffers {
@@ -97,6 +99,29 @@ if {[llength $columns] == 2 && [llength $rows] == 4} {
     }
 } else {
     verdict 0 "LTF buffers form 2 columns and 4 rows ([llength $columns] and [llength $rows] found)"
+}
+
+# Channels: each bank's pin and capture registers lie in its pin channel
+# Legalization may push a few a short way past a crowded channel's edge, so a register counts as
+# in its channel up to 30 um beyond it.
+set regions [$block getRegions]
+verdict [expr {[llength $regions] == 2 && [array size channel_box] == 2}] "[llength $regions] channel regions and [array size channel_box] channels (2)"
+set reach [expr {round(30.0 * $dbu)}]
+foreach region $regions {
+    set label [expr {[$region getName] eq "channel_bank0" ? "A" : "B"}]
+    if {![info exists channel_box($label)]} continue
+    lassign $channel_box($label) x1 y1 x2 y2
+    set members [$region getRegionInsts]
+    set outside 0
+    set farthest 0
+    foreach inst $members {
+        set cell [$inst getBBox]
+        set distance [expr {max(0, $x1 - [$cell xMin], [$cell xMax] - $x2, $y1 - [$cell yMin], [$cell yMax] - $y2)}]
+        if {$distance > 0} { incr outside }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    verdict [expr {[llength $members] > 0 && $farthest <= $reach}] [format "%s: %d registers in channel %s, %d past its edge, the farthest by %.2f um (30 at most)" \
+        [$region getName] [llength $members] $label $outside [microns $farthest]]
 }
 
 # Keep-outs: no cell within 10 um of a macro's edges other than its pin edge
@@ -124,7 +149,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict [expr {$intruders == 0}] "no cell within the 10 um halos ($intruders found)"
+verdict [expr {$intruders == 0}] "no cell on a macro or within its 10 um halo ($intruders found)"
 
 # Pin sides
 set die_width [$die dx]
