@@ -31,7 +31,8 @@ KIT_VIEWS := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl $(PLATFOR
 	$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(wildcard $(PLATFORM_DIR)/lib/sg13g2_stdcell_*_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_*_1p32V_m40C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_stdcell_*_1p20V_25C.lib) \
-	$(wildcard $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib)
+	$(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+	$(SRAM_DIR)/lef/$(sram).lef $(wildcard $(SRAM_DIR)/lib/$(sram)_*.lib))
 RTL_DIR ?= $(CURDIR)/rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 
