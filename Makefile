@@ -127,3 +127,8 @@ $(BUILD_DIR)/place/ulsync.png: $(BUILD_DIR)/place/ulsync.odb flow/layout_image.p
 
 clean-build:
 	rm -rf $(BUILD_DIR)/tech $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(STAMPS)
+
+# Continuous integration checks
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,80 @@
+# ULSYNC sign-off configuration
+
+include = "signoff/ulsync.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/1_2_yosys.v"
+odb = "build/final/ulsync.odb"
+gds = "build/final/ulsync.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, so only the layout has them"
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Result handshake input, at the plan's value
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+# Tone handshake output, at the plan's value
+[[timing.port]]
+name = "tone_ready"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+# Scan data in functional mode, where only the chains' shift paths read it
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Port budgets in shift mode, against the 40 ns tester clocks
+[[timing.port]]
+name = "tone_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
