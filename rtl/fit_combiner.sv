@@ -49,6 +49,16 @@ module fit_combiner #(
 
   logic                    operand_last;
 
+  logic                    partial_valid;
+  logic                    partial_timing;
+  logic                    partial_last;
+  logic signed      [21:0] shared_high;
+  logic signed      [21:0] shared_low;
+  logic signed      [21:0] imag_high;
+  logic signed      [21:0] imag_low;
+  logic signed      [21:0] real_high;
+  logic signed      [21:0] real_low;
+
   logic                    product_valid;
   logic                    product_timing;
   logic                    product_last;
@@ -136,10 +146,12 @@ module fit_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       operand_valid <= issue;
-      product_valid <= operand_valid;
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
     end
   end
 
@@ -155,12 +167,26 @@ module fit_combiner #(
   end
 
   // Multiply left by the conjugate of right with three products
+  // Each product is split at bit 7 of its 15-bit factor and summed a cycle later, to keep the
+  // multiplier out of the cycle that adds the halves.
   always_ff @(posedge clk) begin
-    product_timing <= operand_timing;
-    product_last <= operand_last;
-    shared_product <= operand_right_i * operand_left_sum;
-    imag_product <= operand_left_i * operand_right_negative_sum;
-    real_product <= operand_left_q * operand_right_difference;
+    partial_timing <= operand_timing;
+    partial_last <= operand_last;
+    shared_high <= operand_right_i * $signed(operand_left_sum[14:7]);
+    shared_low <= operand_right_i * $signed({1'b0, operand_left_sum[6:0]});
+    imag_high <= operand_left_i * $signed(operand_right_negative_sum[14:7]);
+    imag_low <= operand_left_i * $signed({1'b0, operand_right_negative_sum[6:0]});
+    real_high <= operand_left_q * $signed(operand_right_difference[14:7]);
+    real_low <= operand_left_q * $signed({1'b0, operand_right_difference[6:0]});
+  end
+
+  // Join the halves
+  always_ff @(posedge clk) begin
+    product_timing <= partial_timing;
+    product_last <= partial_last;
+    shared_product <= (29'(shared_high) <<< 7) + 29'(shared_low);
+    imag_product <= (29'(imag_high) <<< 7) + 29'(imag_low);
+    real_product <= (29'(real_high) <<< 7) + 29'(real_low);
   end
 
   // Sum the products into the residuals
