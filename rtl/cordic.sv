@@ -17,6 +17,7 @@ module cordic (
   logic               shift_pending;
   logic               rotating;
   logic         [2:0] rotation_count;
+  logic         [7:0] step_select;
   logic        [23:0] significant;
   logic         [4:0] leading_shift;
   logic signed [39:0] held_i;
@@ -32,7 +33,6 @@ module cordic (
   logic        [15:0] z;
   logic         [3:0] first_shift;
   logic         [3:0] second_shift;
-  logic         [4:0] combined_shift;
   logic               y_negative;
   logic signed [20:0] shifted_x;
   logic signed [20:0] shifted_y;
@@ -140,6 +140,8 @@ module cordic (
       shift_pending <= 1'b0;
       rotating <= 1'b0;
       rotation_count <= '0;
+      step_select <= 8'd1;
+      low_mask <= 16'd1;
       done <= 1'b0;
     end else begin
       shift_pending <= start;
@@ -151,6 +153,8 @@ module cordic (
       end
       if (rotating) begin
         rotation_count <= rotation_count + 3'd1;
+        step_select <= {step_select[6:0], step_select[7]};
+        low_mask <= step_select[7] ? 16'd1 : {low_mask[13:0], 2'b11};
       end
     end
   end
@@ -188,18 +192,26 @@ module cordic (
   // The second micro-rotation needs the middle vector shifted right. A shifted sum equals the sum
   // of the shifted parts plus the carry out of their low bits, so both micro-rotations reduce to
   // one multi-operand sum per result, and the sign of the middle y only picks the candidate.
+  // The shifts and the low-bit mask are selected by registered one-hot and mask values that
+  // follow rotation_count, to keep its decoding out of the datapath.
   always_comb begin
     first_shift = {rotation_count, 1'b0};
     second_shift = {rotation_count, 1'b1};
-    combined_shift = {rotation_count, 2'b01};
     y_negative = y[20];
-    shifted_x = x >>> first_shift;
-    shifted_y = y >>> first_shift;
+    shifted_x = '0;
+    shifted_y = '0;
+    combined_x = '0;
+    combined_y = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (step_select[k]) begin
+        shifted_x |= x >>> (2 * k);
+        shifted_y |= y >>> (2 * k);
+        combined_x |= x >>> (4 * k + 1);
+        combined_y |= y >>> (4 * k + 1);
+      end
+    end
     second_x = shifted_x >>> 1;
     second_y = shifted_y >>> 1;
-    combined_x = x >>> combined_shift;
-    combined_y = y >>> combined_shift;
-    low_mask = (16'd1 << second_shift) - 16'd1;
 
     // Take the carries out of the low bits
     if (y_negative) begin
@@ -209,8 +221,12 @@ module cordic (
       low_sum_x = (16'(x) & low_mask) + (16'(shifted_y) & low_mask);
       low_sum_y = (16'(y) & low_mask) + (~16'(shifted_x) & low_mask) + 16'd1;
     end
-    carry_x = low_sum_x[second_shift];
-    carry_y = low_sum_y[second_shift];
+    carry_x = 1'b0;
+    carry_y = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      carry_x |= step_select[k] & low_sum_x[2 * k + 1];
+      carry_y |= step_select[k] & low_sum_y[2 * k + 1];
+    end
 
     // Negate terms by complement and offset
     if (y_negative) begin
