@@ -110,6 +110,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Size and buffer the worst setup paths, then legalize
+# A second round takes back what legalization moved off the repaired paths.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
