@@ -11,7 +11,8 @@ buffers and one 256x32 reference store.
 ![Placed layout](runs/place.png)
 
 The block is **not signed off**. It is placed on its designed floorplan; clock
-tree, routing, GDS and the whole sign-off run are the next work. Every item not
+tree, routing, GDS and the whole sign-off run are the next work; the clock-tree
+script (`flow/cts.tcl`) is in bring-up and not yet a make target. Every item not
 met yet stands in `signoff/pending` with its figure.
 
 ## Targets
@@ -51,7 +52,6 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make cts route final` | Clock tree, routing, fill and GDS (in bring-up) |
 | `python3 model/channel_study.py` | Estimation accuracy of the reference model over test channels |
 
 The flat block has one level, so flat timing across a hierarchy does not apply.
