@@ -78,3 +78,40 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# Clock-domain crossings of the bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.req"]
+to = ["registers.req_sync_stage.first_stage"]
+reason = "The request of the four-phase handshake enters clk_core through sync_2ff."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.ack", "registers.irq_level"]
+to = ["bridge.ack_sync_stage.first_stage", "bridge.irq_sync_stage.first_stage"]
+reason = "The acknowledge and the interrupt level enter clk_fab through sync_2ff."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ingress.tone_ready"]
+to = ["bridge.core_ready_sync_stage.first_stage"]
+reason = "core_ready enters clk_fab through sync_2ff. Synthesis merges it with the ingress ready register, which has the same reset and input."
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.held_addr", "bridge.held_write", "bridge.held_wdata"]
+reason = "The held address, write flag and write data are stable while the request is high. The core copies them through a clock gate enabled by the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.core_rdata"]
+to = ["bridge.fab_hrdata"]
+reason = "The read data is held while the acknowledge is high. The bridge loads it when the synchronized acknowledge completes the transfer."
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "The core reset is asserted asynchronously and released through reset_sync."
