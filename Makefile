@@ -125,8 +125,12 @@ $(BUILD_DIR)/place/ulsync.png: $(BUILD_DIR)/place/ulsync.odb flow/layout_image.p
 	klayout -b -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/place/ulsync.def \
 		-rd lef_files="$$(sed -n 's/^set lefs {\(.*\)}$$/\1/p' $(TECH_DIR)/setup.tcl)" -rd image_file=$@ 2>&1 | grep -v "No mapping"
 
+# Clock trees, routing and the final views
+include flow/backend.mk
+
 clean-build:
-	rm -rf $(BUILD_DIR)/tech $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(STAMPS)
+	rm -rf $(BUILD_DIR)/tech $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place \
+		$(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final $(STAMPS)
 
 # Continuous integration checks
 .PHONY: ci

@@ -47,9 +47,10 @@ proc region_of {inst} {
 }
 
 # Find the core clock's sinks and clock gates
-# A clock gate restarts the H-tree for its registers at the smallest box that holds them all. A
-# feeder buffer beside the trunk buffer two levels up drives the gates of that box, so the feeder,
-# the gate and the buffer after it stand in for the three trunk buffers they bypass.
+# A clock gate hangs on a feeder buffer beside the trunk buffer two levels above the smallest box
+# that holds all its registers, so the feeder and the gate stand in for trunk buffers they bypass.
+# A gate with many registers restarts the H-tree below it; a smaller one drives a tap for the tree
+# builder through a buffer beside it. Each such tree is balanced with the taps afterwards.
 set clock_net [$block findNet clk_core]
 set sinks {}
 set gates {}
@@ -222,35 +223,60 @@ proc feeder {level index} {
     return $inst
 }
 
-# Hang each clock gate on its feeder and build an H-tree of its own below it
+# Hang each clock gate on its feeder
+# Only the largest gated groups, the fit lanes and the bound allocation banks, get an H-tree of
+# their own. The tree builder's own tree over a lane came out about 1 ns later than the region
+# trees, while H-trees below every gate crowded TopMetal1 along the shared box centres.
+set own_trunk 256
 set gate_number 0
 foreach gate $gates {
     lassign $gate inst level index registers
-    set taps_before [llength $tap_nets]
-    set gate_top [build_trunk clock_gate_$gate_number $level $index $registers]
     lassign [centre $level $index] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect [[[feeder $level $index] findITerm X] getNet]
-    [$gate_top findITerm A] connect [[$inst findITerm GCLK] getNet]
+    set taps_before [llength $tap_nets]
+    if {[llength $registers] >= $own_trunk} {
+        set gate_top [build_trunk clock_gate_$gate_number $level $index $registers]
+        [$gate_top findITerm A] connect [[$inst findITerm GCLK] getNet]
+    } else {
+        # The tree builder moves a tap to the middle of its registers, so the buffer before it,
+        # not the weak gate, drives the wire there.
+        set driver [place_buffer clock_gate_${gate_number}_driver $x $y]
+        [$driver findITerm A] connect [[$inst findITerm GCLK] getNet]
+        set tap [place_buffer clock_gate_${gate_number}_tap $x $y]
+        [$tap findITerm A] connect [[$driver findITerm X] getNet]
+        set tap_net [[$tap findITerm X] getNet]
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+        lappend taps $tap
+    }
     puts [format "cts: clock_gate_%-3d level %d box %-2d %4d registers %2d taps %s" $gate_number $level $index \
         [llength $registers] [expr {[llength $tap_nets] - $taps_before}] [$inst getName]]
     incr gate_number
 }
 puts "cts: [array size feeders] feeders for [llength $gates] clock gates"
 
-# Route the trunk at double width and spacing
+# Route the trunk and the feeders at double width and spacing
+# The H-trees below the lane gates run along the trunk's own lines, and at double width they crowded
+# TopMetal1 in the gaps between the macros, so they keep the default rule.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
+    if {![string match clock_gate_* $name]} {
+        assign_ndr -ndr clock_trunk -net $name
+    }
 }
 
 # Build the trees below the taps and on the fabric clock
 # Liberty's fanout limit of eight binds clock nets too, so a leaf cluster holds eight sinks at most.
-# Only the listed nets get a tree, which keeps the trunk as placed.
+# Only the listed nets get a tree, which keeps the trunk as placed. Dummy loads are left out, since
+# they are inverters outside the clock-tree cell list, and the taps are balanced below anyway.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets clk_fab]] -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 puts "cts: trees built below [llength $tap_nets] taps after [elapsed] s"
 
 # Legalize the tree buffers
@@ -370,6 +396,13 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Repair slew, capacitance and fanout
+# The clock gates now stand at their box centres, often far from the logic that drives their
+# enables, and those nets need buffers before timing repair.
+repair_design
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup at the slow corner
 # Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Full build and sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+start_all=$SECONDS
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "== signoff: $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== signoff: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Build every stage to the GDS
+step flow_final make final
+
+# Own checks of the floorplan, the tree, the cells and the chains
+step floorplan_check make check-floorplan
+step utilization make check-utilization
+step clock_report make clock-report
+step cell_roles make check-roles
+step scan_shift python3 scripts/scan_shift.py build/final/ulsync.v --work build/scan_shift
+step four_state python3 scripts/xprop_check.py --work build/xprop
+step wire_cap make check-wire-cap
+step slack_correlation make check-slack-correlation
+
+# Whole sign-off run in both modes
+step signoff signoff run signoff/ulsync.toml
+
+[ -n "$failures" ] && echo "signoff: failed:$failures"
+echo "$passed passed, $failed failed in $(( (SECONDS - start_all) / 60 )) min"
+[ "$failed" -eq 0 ]
