@@ -115,3 +115,15 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "The core reset is asserted asynchronously and released through reset_sync."
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "The chain that starts with the fabric registers joins the core registers through a lockup latch (sg13g2_dllrq_1). It is open while clk_fab is low, so the shift data crosses between the two clocks without a hold race."
+
+# HTRANS bit 0
+[[allow]]
+what = "unread_input"
+names = ["fab_htrans[0]"]
+reason = "The bridge answers IDLE and BUSY alike, and serves SEQ like NONSEQ, so only HTRANS[1] is decoded."
