@@ -27,3 +27,16 @@ foreach module {sync_2ff reset_sync clock_gate} {
 foreach module {ltf_buffers ref_store sram_256x48 sram_256x32} {
     keep_cells $module t:\$*dff*
 }
+
+# Keep the CORDIC's copies of its step select apart
+# They hold equal values, and merged they would load one select bit with every shifter.
+foreach name [selected -list-mod cordic "cordic\$*"] {
+    set copies [selected "$name/w:shift_select_*" "$name/w:combine_select_*" %u %ci1 "$name/t:\$*dff*" %i]
+    if {[llength $copies] == 0} {
+        error "synth_keep: no step select copies found in $name"
+    }
+    foreach copy $copies {
+        setattr -set keep 1 $copy
+    }
+    puts "synth_keep: [llength $copies] step select registers kept in $name"
+}

@@ -18,6 +18,10 @@ module cordic (
   logic               rotating;
   logic         [2:0] rotation_count;
   logic         [7:0] step_select;
+  logic         [7:0] shift_select_x;
+  logic         [7:0] shift_select_y;
+  logic         [7:0] combine_select_x;
+  logic         [7:0] combine_select_y;
   logic        [23:0] significant;
   logic         [4:0] leading_shift;
   logic signed [39:0] held_i;
@@ -141,6 +145,10 @@ module cordic (
       rotating <= 1'b0;
       rotation_count <= '0;
       step_select <= 8'd1;
+      shift_select_x <= 8'd1;
+      shift_select_y <= 8'd1;
+      combine_select_x <= 8'd1;
+      combine_select_y <= 8'd1;
       low_mask <= 16'd1;
       done <= 1'b0;
     end else begin
@@ -154,6 +162,10 @@ module cordic (
       if (rotating) begin
         rotation_count <= rotation_count + 3'd1;
         step_select <= {step_select[6:0], step_select[7]};
+        shift_select_x <= {shift_select_x[6:0], shift_select_x[7]};
+        shift_select_y <= {shift_select_y[6:0], shift_select_y[7]};
+        combine_select_x <= {combine_select_x[6:0], combine_select_x[7]};
+        combine_select_y <= {combine_select_y[6:0], combine_select_y[7]};
         low_mask <= step_select[7] ? 16'd1 : {low_mask[13:0], 2'b11};
       end
     end
@@ -193,7 +205,9 @@ module cordic (
   // of the shifted parts plus the carry out of their low bits, so both micro-rotations reduce to
   // one multi-operand sum per result, and the sign of the middle y only picks the candidate.
   // The shifts and the low-bit mask are selected by registered one-hot and mask values that
-  // follow rotation_count, to keep its decoding out of the datapath.
+  // follow rotation_count, to keep its decoding out of the datapath. Each shifter has its own
+  // copy of the one-hot select, kept apart in synthesis, so that no select bit drives more than
+  // one 21-bit mux.
   always_comb begin
     first_shift = {rotation_count, 1'b0};
     second_shift = {rotation_count, 1'b1};
@@ -203,12 +217,10 @@ module cordic (
     combined_x = '0;
     combined_y = '0;
     for (int k = 0; k < 8; k++) begin
-      if (step_select[k]) begin
-        shifted_x |= x >>> (2 * k);
-        shifted_y |= y >>> (2 * k);
-        combined_x |= x >>> (4 * k + 1);
-        combined_y |= y >>> (4 * k + 1);
-      end
+      if (shift_select_x[k]) shifted_x |= x >>> (2 * k);
+      if (shift_select_y[k]) shifted_y |= y >>> (2 * k);
+      if (combine_select_x[k]) combined_x |= x >>> (4 * k + 1);
+      if (combine_select_y[k]) combined_y |= y >>> (4 * k + 1);
     end
     second_x = shifted_x >>> 1;
     second_y = shifted_y >>> 1;
