@@ -211,8 +211,12 @@ module coarse_estimator (
   // Fold in the step still being written to the same sum
   // The sum read in this stage misses the update of the tone one ahead, so that
   // tone's step is added again here.
-  assign merged_step_real = 21'(tone_step_real) + (rounded_chained ? 21'(update_tone_real) : 21'sd0);
-  assign merged_step_imag = 21'(tone_step_imag) + (rounded_chained ? 21'(update_tone_imag) : 21'sd0);
+  // The three terms are summed in one expression, so that synthesis reduces them with a carry-save
+  // stage ahead of a single adder instead of chaining two adders.
+  assign merged_step_real = 21'(rounded_real[0]) + 21'(rounded_real[1])
+                            + (rounded_chained ? 21'(update_tone_real) : 21'sd0);
+  assign merged_step_imag = 21'(rounded_imag[0]) + 21'(rounded_imag[1])
+                            + (rounded_chained ? 21'(update_tone_imag) : 21'sd0);
 
   // Read the sums
   // The update and the fit engine never address the same bank, because the fit
