@@ -8,8 +8,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# Runs repeat exactly only at a fixed thread count
-THREADS := 8
+# Runs repeat exactly only at a fixed thread count: four up to placement, eight after it
+THREADS := 4
+BACKEND_THREADS := 8
 
 # A size study synthesizes with another lane count into its own folder, e.g. make synth LANES=3
 LANES ?=

@@ -28,7 +28,7 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": true}
+    {"port": "rst_fab_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "ulsync_tb",

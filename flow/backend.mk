@@ -1,6 +1,7 @@
 # ULSYNC back-end stages, included by the Makefile
 
 STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/setup.tcl
+BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
 .PHONY: cts route final clock-report final-image
 
@@ -8,22 +9,22 @@ STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/
 cts: $(BUILD_DIR)/cts/ulsync.odb
 
 $(STAMPS)/cts.sha256: FORCE | $(BUILD_DIR)/place/ulsync.odb
-	$(call hash_inputs,flow/cts.tcl $(STAGE_INPUTS) $(BUILD_DIR)/place/ulsync.odb,THREADS=$(THREADS))
+	$(call hash_inputs,flow/cts.tcl $(STAGE_INPUTS) $(BUILD_DIR)/place/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/cts/ulsync.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(@D)
-	$(call timed,cts,$(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log)
+	$(call timed,cts,$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log)
 
 # Global route with repair, antenna repair and detailed route
 # The stage saves the global-routed database as route/grt.odb before detailed routing.
 route: $(BUILD_DIR)/route/ulsync.odb
 
 $(STAMPS)/route.sha256: FORCE | $(BUILD_DIR)/cts/ulsync.odb
-	$(call hash_inputs,flow/route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(THREADS))
+	$(call hash_inputs,flow/route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(@D)
-	$(call timed,route,$(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log)
+	$(call timed,route,$(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log)
 
 # Fill, final database, DEF, netlist, GDS and extracted timing
 final: $(BUILD_DIR)/final/ulsync.gds
@@ -31,15 +32,15 @@ final: $(BUILD_DIR)/final/ulsync.gds
 $(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
 	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
 		$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-		$(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,THREADS=$(THREADS))
+		$(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/final/ulsync.gds: $(STAMPS)/final.sha256
 	@mkdir -p $(BUILD_DIR)/final
-	$(call timed,final,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log)
+	$(call timed,final,$(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log)
 
 # Core clock insertion delay and skew at every corner
 clock-report: $(BUILD_DIR)/final/ulsync.gds
-	$(OPENROAD) flow/clock_report.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/clock_report.log
+	$(BACKEND_OPENROAD) flow/clock_report.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/clock_report.log
 
 # Picture of the routed layout
 final-image: $(BUILD_DIR)/final/ulsync.png
@@ -54,7 +55,7 @@ check-utilization: $(BUILD_DIR)/floorplan/ulsync.odb
 	$(OPENROAD) flow/check_utilization.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/floorplan/check_utilization.log
 
 check-roles: $(BUILD_DIR)/final/ulsync.gds
-	$(OPENROAD) flow/check_roles.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/check_roles.log
+	$(BACKEND_OPENROAD) flow/check_roles.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/check_roles.log
 
 # Build to the GDS, run the own checks and the whole sign-off
 signoff:

@@ -77,8 +77,9 @@ set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
 
 # Lay out the LTF buffer array in the east
 # Rows pair up across a pin channel: R0 above with its pins on its lower edge, MX below. The fit
-# lanes take the strip east of the array.
-set channel 90.0
+# lanes take the strip east of the array. Channels of 90 um overflowed horizontally at both ends
+# in a trial global route, so they are 120 um wide.
+set channel 120.0
 set bank_gap 30.0
 set column_gap 60.0
 set lane_strip 240.0

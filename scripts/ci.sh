@@ -28,6 +28,9 @@ step() {
 step model_self_test python3 model/ulsync_model.py --self-test
 step cases_current python3 model/gen_cases.py --check
 
+# Check that no control output is unknown after reset
+step four_state python3 scripts/xprop_check.py --work build/xprop
+
 # Judge the RTL, its bench, coverage and mutants
 step signoff_function signoff run signoff/ulsync.toml --only lock,design,bench,coverage,mutants --out $out/function
 
@@ -36,6 +39,7 @@ step flow_place make place
 
 # Hold the placed design to the floorplan and scan targets
 step floorplan_check make check-floorplan
+step utilization make check-utilization
 
 # Judge constraints on the placed database
 step signoff_early signoff run signoff/ulsync.toml --early build/place/ulsync.odb --out $out/early
