@@ -3,7 +3,7 @@
 STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/setup.tcl
 BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts route final clock-report final-image
+.PHONY: cts grt route final clock-report final-image
 
 # Clock trees, then setup and hold repair on the built tree
 cts: $(BUILD_DIR)/cts/ulsync.odb
@@ -15,16 +15,25 @@ $(BUILD_DIR)/cts/ulsync.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(@D)
 	$(call timed,cts,$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log)
 
-# Global route with repair, antenna repair and detailed route
-# The stage saves the global-routed database as route/grt.odb before detailed routing.
+# Global route with slew, setup and hold repair
+grt: $(BUILD_DIR)/grt/ulsync.odb
+
+$(STAMPS)/grt.sha256: FORCE | $(BUILD_DIR)/cts/ulsync.odb
+	$(call hash_inputs,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
+
+$(BUILD_DIR)/grt/ulsync.odb: $(STAMPS)/grt.sha256
+	@mkdir -p $(@D)
+	$(call timed,grt,$(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/grt.log)
+
+# Detailed route with antenna repair
 route: $(BUILD_DIR)/route/ulsync.odb
 
-$(STAMPS)/route.sha256: FORCE | $(BUILD_DIR)/cts/ulsync.odb
-	$(call hash_inputs,flow/route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
+$(STAMPS)/route.sha256: FORCE | $(BUILD_DIR)/grt/ulsync.odb
+	$(call hash_inputs,flow/detail_route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/grt/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(@D)
-	$(call timed,route,$(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log)
+	$(call timed,route,$(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
 
 # Fill, final database, DEF, netlist, GDS and extracted timing
 final: $(BUILD_DIR)/final/ulsync.gds
