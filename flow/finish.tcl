@@ -54,6 +54,8 @@ set gds_files [list $platform/gds/sg13g2_stdcell.gds]
 foreach sram $srams {
     lappend gds_files $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$sram.gds
 }
+# The kit's SRAM GDS holds its bit-kit edge, corner and tap cells empty, as the platform notes.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 exec klayout -zz -rd design_name=ulsync -rd in_def=$final/ulsync.def -rd in_files=$gds_files \
     -rd seal_file= -rd out_file=$final/ulsync.gds -rd tech_file=$final/sg13g2.lyt \
     -rd layer_map=$platform/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
