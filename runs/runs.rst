@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size block, at 8 threads. Setup
-figures are at the slow corner (slow_1p08V_125C) in ``func`` mode, with scan
-flip-flops, clock gates, 5% OCV and the specification's uncertainties, and with
-placement parasitics. Hold, overflow and DRC counts need a clock tree and
-routing, which no run has reached yet.
+Each row is one run of the flow on the full-size block, at 8 threads up to p5
+and from the clock tree on, and at 4 threads for the stages up to placement from
+p8 on. Setup figures are at the slow corner (slow_1p08V_125C) in ``func`` mode,
+with scan flip-flops, clock gates, 5% OCV and the specification's uncertainties,
+with placement parasitics up to the clock tree and global-route parasitics at
+global route. Hold is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,69 @@ routing, which no run has reached yet.
      -
      -
      - die 2,729.16 x 1,364.58 µm, starting utilization 52.04%
+   * - r0
+     - before af55cc6
+     - global route, trial
+     - -2.70
+     -
+     -
+     - 106 to 4,612 (several layer settings)
+     -
+     - channels of 90 µm; overflow at both mouths of each channel
+   * - p6
+     - a9063d6 without 04b6c82
+     - placement
+     - -0.75
+     - -7.63
+     -
+     -
+     -
+     - channels of 120 µm; rebuffer chains on the worst path
+   * - p7
+     - trial RTL (prefix incrementer in the CORDIC)
+     - placement
+     - -0.62
+     - -8.59
+     -
+     -
+     -
+     - rebuffer chains taken out
+   * - p8
+     - 04b6c82
+     - placement
+     - -0.28
+     - -1.17
+     -
+     -
+     -
+     - die 2,736.72 x 1,368.36 µm, starting utilization 51.88%
+   * - p9
+     - 04b6c82
+     - placement, trial
+     - -0.28
+     - -1.17
+     -
+     - 251 (two router passes, no tree)
+     -
+     - bank selects moved to the array's east mouth; 1,024 overflows without
+   * - c1
+     - 04b6c82
+     - clock tree with repair
+     - -0.48
+     - -3.24
+     - +0.03
+     -
+     -
+     - insertion 2.248 ns, skew 0.279 ns; 60% utilization
+   * - g1
+     - 04b6c82
+     - global route with repair
+     - -1.24
+     - -110.6
+     - -0.10
+     - 0 (after 30 passes, 1,839 s)
+     -
+     - 60% utilization
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
-(p1 to p5).
+(p1 to p8), ``first_pass.rst`` (p9, c1, g1 and the routed pass).

@@ -10,34 +10,37 @@ buffers and one 256x32 reference store.
 
 ![Placed layout](runs/place.png)
 
-The block is **not signed off**. It is placed on its designed floorplan; clock
-tree, routing, GDS and the whole sign-off run are the next work; the clock-tree
-script (`flow/cts.tcl`) is in bring-up and not yet a make target. Every item not
-met yet stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL is frozen (commit 04b6c82) and the
+frozen outline is 2,736.72 x 1,368.36 µm. The first full pass has built the clock
+trees and the global routes, and detailed routing converged once, but antenna
+repair reopened it, so the GDS and the whole sign-off run are not reached yet
+(`runs/first_pass.rst`). Every check that is not met yet stands in
+`signoff/pending` with its figure. The flat block has one level, so flat timing
+across a hierarchy does not apply.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run --only bench`, `test=workload` |
-| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass, about 4 s | same |
+| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass, about 45 s with the build | same |
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two survivors that no port shows, see below) | `signoff run --only mutants` |
-| Starting utilization | 52% | 52.04% (die 2,729.16 x 1,364.58 µm) | `make check-floorplan`, run p5 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | -0.41 ns, TNS -2.48 ns (missed by 34 ps) | `make place`, run p5 |
-| Core clock insertion delay, skew | 2.7 ns, 0.6 ns | not measured on a routed block | |
-| Setup and hold, both modes, 5% OCV | no violation | not run | |
-| Static IR drop | 3% per rail | not run | |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not run | |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not run | |
-| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 | 69,634 logic cells, 143,057 in all | `make synth`, build/synth/reports/synth_stat.txt |
+| Starting utilization | 52% | 51.88% (die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p8 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | -0.28 ns, TNS -1.17 ns | `make place`, run p8 |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.248 ns, 0.279 ns after the tree | `flow/clock_report.tcl`, run c1 |
+| Setup and hold, both modes, 5% OCV | no violation | not met: setup -0.48 ns after the tree, -1.24 ns on the global routes; extracted timing not run | runs c1, g1 |
+| Static IR drop | 3% per rail | not run (no final database) | |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not run (no final database) | |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not run (no final database) | |
+| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 69,681 logic cells, 143,210 in all | `make synth`, run p8 |
 
-Figures come from RTL commit af55cc6 and the flow of the commit that adds this
-table; the runs are recorded in `runs/`. The cell count is more than twice the plan's estimate. The result
-tables, allocation tables and coarse sums that the architecture keeps in
-flip-flops (11,169 scan registers), and 29 real multipliers without a full-adder
-cell in the kit, make up most of it. `LANES = 2` is the count nearest the
-estimate (`LANES = 3` gave 79,656 logic cells in run s2).
+Figures come from RTL commit 04b6c82 and the flow of the commit that changes this
+table; the runs are recorded in `runs/`. The cell count is more than twice the
+plan's estimate. The result tables, allocation tables and coarse sums that the
+architecture keeps in flip-flops (11,349 scan registers), and 29 real multipliers
+without a full-adder cell in the kit, make up most of it. `LANES = 2` is the count
+nearest the estimate (`LANES = 3` gave 79,656 logic cells in run s2).
 
 ## Using the repository
 
@@ -48,20 +51,38 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, case check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan and scan check, and `signoff --early` on the placed database |
+| `make ci` | The test command: model self-test, case check, four-state reset check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan, scan and utilization checks, and `signoff --early` on the placed database |
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
-| `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
+| `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes |
+| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run (`scripts/signoff.sh`) |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make check-utilization` | Starting utilization of the floorplan against 52% |
+| `make clock-report` | Core clock insertion delay and skew at every corner |
+| `make check-roles` | The routed block uses cells only from the flow's role lists |
+| `python3 scripts/scan_shift.py build/final/ulsync.v` | Shifts a pattern through the eight scan chains of a netlist |
+| `python3 scripts/xprop_check.py` | Four-state simulation: no control output unknown after reset |
+| `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
 | `python3 model/channel_study.py` | Estimation accuracy of the reference model over test channels |
 
-The flat block has one level, so flat timing across a hierarchy does not apply.
+Each own check prints a PASS or FAIL line per item and fails on a missing input,
+and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
+`UTILIZATION_DB`, `ROLES_SWAP`).
 
 ## Open items
 
-- Placed setup slack misses its target by 34 ps on the CORDIC's rotation step
-  (run p5 in `runs/placement.rst`).
-- Clock tree, routing, GDS and the whole `signoff` run have not been run on this
-  design yet, so every layout and timing check stands in `signoff/pending`.
+- Setup misses on the CORDIC's rotation step after the tree: -0.48 ns (run c1),
+  and -1.24 ns on the global routes (run g1). The step does two micro-rotations a
+  cycle, and its 21-bit additions are mapped as ripple chains. Extracted timing
+  is in the whole run's report.
+- The read data's bank selects sit between the two pin channels, so both banks'
+  capture outputs cross a macro row. The global route needed 30 passes to clear
+  1,052 overflows. Moving the selects to the array's east mouth cut the
+  overflows to a quarter in a trial (run p9) and is the next floorplan change.
+- A scan data input of a fit-lane register misses hold by 0.10 ns at the fast
+  corner on the global routes (run g1), since the lane's own clock tree is
+  0.36 ns later than the scheduler's. It shows in `shift` mode.
+- Antenna repair after detailed routing inserted diodes on 209 nets, and the
+  detailed router then needed many more passes than the first routing.
 - The second fit pass gives no measurable gain over the first with 13-tone
   segments (reference model channel study, row 17 of the design review).
 - Two mutants survive: `coarse.rounded_valid` without its reset and the fit
