@@ -18,17 +18,9 @@ detailed_route -output_drc $build/route/drc.rpt \
     -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
 puts "route: detailed route done after [elapsed] s"
 
-# Repair antennas on the detailed routes
-# Each round inserts diodes where a wire breaks the ratio and routes the changed nets again.
-for {set round 1} {$round <= 2 && [check_antennas -report_file $build/route/antenna_$round.rpt]} {incr round} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
-    check_placement -verbose
-    detailed_route -output_drc $build/route/drc.rpt \
-        -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
-    puts "route: antenna round $round done after [elapsed] s"
-}
-
 # Count what is left
+# Antennas are not repaired here. One round of repair on the detailed routes inserted 426 diodes,
+# and routing them again reopened the crowded Metal4 over the SRAMs for more than 20 passes.
 # The stage writes its database even when violations remain, so that the final views and the
 # sign-off run show them. The counts go to route/violations.txt.
 set violations [detailed_route_num_drvs]
