@@ -79,10 +79,30 @@ x = 1,620 to 1,650 µm and y = 560 to 780 µm. After 21 passes it still had 136 
 334 markers and was stopped. The stage's loop also allowed a second round, which
 would have cost another full pass of the router.
 
-Run r2 routes the same global routes without antenna repair, so that this pass
-reaches a routed database, and the antenna violations stand in the pending list.
-Antenna repair belongs on the global routes, before detailed routing, and with the
-bank selects moved east (run p9) the Metal4 over the macros is far less crowded.
+Run r2 routed the same global routes without antenna repair, at six threads
+(the stage is set to eight), and repeated r1's markers pass for pass: no
+violation after 5,571 s, wire length 5.17 m with 644,697 vias, and 209 nets over
+the antenna ratio, which stand in the pending list. Antenna repair belongs on the
+global routes, before detailed routing, and with the bank selects moved east
+(run p9) the Metal4 over the macros is far less crowded.
 
-What did not run in this pass: the fill, GDS and the whole sign-off run were not
-reached before the end of the session unless stated below.
+Final views (run f1)
+--------------------
+
+``make final`` placed the filler cells, renamed the internal net left under the
+port name ``res_data[53]``, and wrote the final database, DEF, netlist and GDS
+(121 MB) in 53 s. The routed layout, Metal1 to TopMetal1:
+
+.. image:: route.png
+
+Reading the extracted SPEF for the stage's timing report gave more than 1,000
+STA-1652 warnings on clock-tree pins (``clock_pad_242:10``,
+``clock_gate_10_driver:26``, ``clock_feed_3_3:499``), all on nets that the tree
+script creates. The script names each such net after the buffer that drives it,
+so instance and net share a name, which is the likely cause. Those nets' parasitics
+are not annotated, so the extracted slack of this stage's report is not used
+here.
+
+What did not run in this pass: the whole sign-off run, and the own checks of
+wire capacitance, global-route slack correlation and stage margins, which need
+the extracted final database and were not reached before the end of the session.

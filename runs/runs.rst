@@ -147,6 +147,33 @@ global route. Hold is at the fast corner.
      - 0 (after 30 passes, 1,839 s)
      -
      - 60% utilization
+   * - r1
+     - 04b6c82
+     - detailed route, then antenna repair (stopped)
+     -
+     -
+     -
+     -
+     - 0 before repair; 136 to 334 after
+     - 426 diodes on 209 nets
+   * - r2
+     - 04b6c82
+     - detailed route without antenna repair
+     -
+     -
+     -
+     -
+     - 0 (209 antenna nets)
+     - 5.17 m of wire, 644,697 vias; 6 threads
+   * - f1
+     - 04b6c82
+     - fill, final views and GDS
+     -
+     -
+     -
+     -
+     -
+     - GDS of 121 MB
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
-(p1 to p8), ``first_pass.rst`` (p9, c1, g1 and the routed pass).
+(p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1).

@@ -8,15 +8,15 @@ one flat block, `ulsync`, on IHP SG13G2, clocked at 133 MHz (`clk_core`), with a
 AHB-Lite register port on a 100 MHz fabric clock (`clk_fab`), eight 256x48 LTF
 buffers and one 256x32 reference store.
 
-![Placed layout](runs/place.png)
-
 The block is **not signed off**. The RTL is frozen (commit 04b6c82) and the
 frozen outline is 2,736.72 x 1,368.36 µm. The first full pass has built the clock
-trees and the global routes, and detailed routing converged once, but antenna
-repair reopened it, so the GDS and the whole sign-off run are not reached yet
-(`runs/first_pass.rst`). Every check that is not met yet stands in
-`signoff/pending` with its figure. The flat block has one level, so flat timing
-across a hierarchy does not apply.
+trees, routed the block with no router marker and written the final database and
+GDS (runs c1 to f1 in `runs/first_pass.rst`), with 209 nets over the antenna ratio
+and setup not met. The whole sign-off run has not been run on it yet. Every check
+that is not met yet stands in `signoff/pending` with its figure. The flat block
+has one level, so flat timing across a hierarchy does not apply.
+
+![Routed layout](runs/route.png)
 
 ## Targets
 
@@ -81,8 +81,18 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
 - A scan data input of a fit-lane register misses hold by 0.10 ns at the fast
   corner on the global routes (run g1), since the lane's own clock tree is
   0.36 ns later than the scheduler's. It shows in `shift` mode.
-- Antenna repair after detailed routing inserted diodes on 209 nets, and the
-  detailed router then needed many more passes than the first routing.
+- 209 nets break the antenna ratio (run r2). Repair after detailed routing
+  reopened the crowded Metal4 over the SRAMs (run r1), so the flow leaves it out;
+  repair on the global routes is the next change.
+- Reading run f1's extracted SPEF gave STA-1652 warnings on the clock-tree nets
+  that the tree script creates. The script names each such net after the buffer
+  that drives it, which is the likely cause. The nets need names of their own
+  before extracted timing can be trusted.
+- The whole `signoff` run, and the own checks of wire capacitance, global-route
+  slack correlation and per-stage margins, have not run on the final database.
+- The synthesized netlist names 281 registers of memory-mapped arrays (result
+  buffer, fit-lane pairs, sine-table indices) differently from the RTL, which the
+  `rtl` check reported on a placed database (run p7).
 - The second fit pass gives no measurable gain over the first with 13-tone
   segments (reference model channel study, row 17 of the design review).
 - Two mutants survive: `coarse.rounded_valid` without its reset and the fit
