@@ -69,3 +69,11 @@ check-roles: $(BUILD_DIR)/final/ulsync.gds
 # Build to the GDS, run the own checks and the whole sign-off
 signoff:
 	bash scripts/signoff.sh 2>&1 | tee $(BUILD_DIR)/signoff.log
+
+# Own checks of wire capacitance and stage slack against the extracted final database
+.PHONY: check-wire-cap check-slack
+check-wire-cap: $(BUILD_DIR)/final/ulsync.gds
+	$(BACKEND_OPENROAD) flow/check_wire_cap.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/check_wire_cap.log
+
+check-slack: $(BUILD_DIR)/final/ulsync.gds
+	$(BACKEND_OPENROAD) flow/check_slack_correlation.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/check_slack.log

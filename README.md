@@ -31,8 +31,8 @@ has one level, so flat timing across a hierarchy does not apply.
 | Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.248 ns, 0.279 ns after the tree | `flow/clock_report.tcl`, run c1 |
 | Setup and hold, both modes, 5% OCV | no violation | not met: setup -0.48 ns after the tree, -1.24 ns on the global routes; extracted timing not run | runs c1, g1 |
 | Static IR drop | 3% per rail | not run (no final database) | |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not run (no final database) | |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not run (no final database) | |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | Metal2 +96.5%, Metal3 -1.7%, Metal4 -6.4%, Metal5 -51.9%, TopMetal1 -7.4% | `make check-wire-cap`, run f1 |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | 1,052 ps worst, 788 ps at the 95th percentile (clock-tree nets renamed in a copy) | `make check-slack`, run f1 |
 | Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 69,681 logic cells, 143,210 in all | `make synth`, run p8 |
 
 Figures come from RTL commit 04b6c82 and the flow of the commit that changes this
@@ -59,6 +59,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
 | `make check-roles` | The routed block uses cells only from the flow's role lists |
+| `make check-wire-cap`, `make check-slack` | Per-layer wire capacitance against OpenRCX; post-global-route slack against extracted sign-off and per-stage slack loss |
 | `python3 scripts/scan_shift.py build/final/ulsync.v` | Shifts a pattern through the eight scan chains of a netlist |
 | `python3 scripts/xprop_check.py` | Four-state simulation: no control output unknown after reset |
 | `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
@@ -88,8 +89,11 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   that the tree script creates. The script names each such net after the buffer
   that drives it, which is the likely cause. The nets need names of their own
   before extracted timing can be trusted.
-- The whole `signoff` run, and the own checks of wire capacitance, global-route
-  slack correlation and per-stage margins, have not run on the final database.
+- The platform's RC script gives Metal5 0.0857 fF/µm against 0.180 extracted, and
+  the global-route estimate counts Metal2 pin access as wire, so estimates before
+  routing miss extraction by -52% and +97% on those layers (`make check-wire-cap`).
+  With the clock-tree nets renamed, extracted setup reads -1.30 ns.
+- The whole `signoff` run has not run on the final database.
 - The synthesized netlist names 281 registers of memory-mapped arrays (result
   buffer, fit-lane pairs, sine-table indices) differently from the RTL, which the
   `rtl` check reported on a placed database (run p7).
