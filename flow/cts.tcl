@@ -89,7 +89,9 @@ proc place_buffer {name x y} {
     set inst [odb::dbInst_create $block $trunk_master $name]
     $inst setLocation [expr {round($x - [$trunk_master getWidth] / 2)}] [expr {round($y - [$trunk_master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from the buffer: Yosys refuses a netlist with a net and a cell of one name,
+    # and the SPEF reader leaves such a net without parasitics.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst
@@ -372,7 +374,7 @@ for {set round 1} {$round <= 12} {incr round} {
         set pad [odb::dbInst_create $block $pad_master clock_pad_$pads]
         $pad setLocation {*}[$tap getLocation]
         $pad setPlacementStatus PLACED
-        set link [odb::dbNet_create $block clock_pad_$pads]
+        set link [odb::dbNet_create $block clock_pad_${pads}_net]
         $link setSigType CLOCK
         $output disconnect
         $output connect $link
@@ -408,7 +410,7 @@ estimate_parasitics -placement
 # Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist
 # without a single move. Buffering is skipped too, because it strung dozens of single-drive buffers
 # along the CORDIC's paths and then failed on them, while sizing alone reached the same slack.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -skip_buffering
 puts "cts: setup repaired after [elapsed] s"
 
 # Repair hold at both corners with the delay cells of the hold list

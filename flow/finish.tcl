@@ -27,6 +27,19 @@ foreach net [$block getNets] {
     }
 }
 
+# Stop on a net that shares a cell's name
+# Yosys refuses such a netlist, and the SPEF reader leaves the net without parasitics.
+set shared 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        puts "finish: net [$net getName] shares a cell's name"
+        incr shared
+    }
+}
+if {$shared} {
+    stage_error "$shared nets share a cell's name"
+}
+
 # Write the database, the DEF and the netlist
 write_db $final/ulsync.odb
 write_def $final/ulsync.def
