@@ -109,7 +109,7 @@ place: $(BUILD_DIR)/place/ulsync.odb
 
 $(STAMPS)/place.sha256: FORCE | $(BUILD_DIR)/pdn/ulsync.odb
 	$(call hash_inputs,flow/place.tcl flow/session.tcl flow/scan_stitch.tcl flow/flow.sdc constraints/func.sdc \
-		$(TECH_DIR)/setup.tcl $(BUILD_DIR)/pdn/ulsync.odb,THREADS=$(THREADS))
+		$(TECH_DIR)/setup.tcl flow/layer_rc.tcl $(BUILD_DIR)/pdn/ulsync.odb,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place/ulsync.odb: $(STAMPS)/place.sha256
 	@mkdir -p $(@D)

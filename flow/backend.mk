@@ -1,6 +1,6 @@
 # ULSYNC back-end stages, included by the Makefile
 
-STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/setup.tcl
+STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/setup.tcl flow/layer_rc.tcl
 BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
 .PHONY: cts grt route final clock-report final-image

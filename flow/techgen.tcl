@@ -192,7 +192,8 @@ foreach corner {slow fast typ} {
     puts $channel "set libs($corner) [list $lib_files($corner)]"
 }
 puts $channel "set srams [list $srams]"
-puts $channel "set rc_script [list $platform_dir/setRC.tcl]"
+puts $channel "set platform_rc_script [list $platform_dir/setRC.tcl]"
+puts $channel "set rc_script [list [file normalize [file join [file dirname [info script]] layer_rc.tcl]]]"
 puts $channel ""
 puts $channel "set site [list $site]"
 puts $channel "set site_width $site_width"
