@@ -73,6 +73,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_timing.rpt
 
+# Repair antennas on the global routes
+# Diodes inserted after detailed routing reopened Metal4 over the SRAMs (run r1), so they go in here
+# and the detailed router takes them in its first pass.
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+check_placement
+set antenna_nets [check_antennas -report_file $build/grt/antenna.rpt]
+puts "grt: $antenna_nets antenna nets left on the global routes after [elapsed] s"
+
 # Judge the global routes before detailed routing
 # Detailed routing takes most of the run, so a design that overflows or misses setup by more than
 # 1.5 ns at global route stops here. The first full pass read -1.24 ns here against -0.48 ns after

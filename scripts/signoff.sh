@@ -38,7 +38,8 @@ step wire_cap make check-wire-cap
 step stage_slack make check-slack
 
 # Whole sign-off run in both modes
-step signoff signoff run signoff/ulsync.toml
+# SIGNOFF_CORES sets the cores it may use.
+step signoff signoff run signoff/ulsync.toml -j "${SIGNOFF_CORES:-8}" --record
 
 [ -n "$failures" ] && echo "signoff: failed:$failures"
 echo "$passed passed, $failed failed in $(( (SECONDS - start_all) / 60 )) min"
