@@ -134,7 +134,7 @@ proc build_trunk {prefix top_level top_index sinks {required {}}} {
                 [$node($prefix,$level,$index) findITerm A] connect [[$parent findITerm X] getNet]
             }
             if {$level < $levels} {
-                lappend trunk_nets $name
+                lappend trunk_nets ${name}_net
             }
         }
     }
@@ -191,19 +191,33 @@ for {set span 1} {$span < $spans} {incr span} {
         set buffer [place_buffer clock_trunk_lead_$span $centre_x [expr {$start_y + $along - $east}]]
     }
     [$buffer findITerm A] connect [[[lindex $lead end] findITerm X] getNet]
-    lappend trunk_nets [[lindex $lead end] getName]
+    lappend trunk_nets [[[[lindex $lead end] findITerm X] getNet] getName]
     lappend lead $buffer
 }
 [$top findITerm A] connect [[[lindex $lead end] findITerm X] getNet]
-lappend trunk_nets [[lindex $lead end] getName]
+lappend trunk_nets [[[[lindex $lead end] findITerm X] getNet] getName]
 puts "cts: trunk led from the port in $spans spans"
 
+# Count the clock gates of each box
+set box_gates {}
+foreach gate $gates {
+    lassign $gate gate_inst gate_level gate_index
+    dict incr box_gates $gate_level,$gate_index
+}
+
 # Place a feeder for the clock gates of each box
-# Above the H-tree the lead buffers count as levels -1, -2 and so on.
+# Above the H-tree the lead buffers count as levels -1, -2 and so on. Liberty's fanout limit of
+# eight binds here too, so a box with more gates gets a head buffer that drives one feeder for
+# every eight gates.
 proc feeder {level index} {
-    global node lead feeders trunk_nets
-    if {[info exists feeders($level,$index)]} {
-        return $feeders($level,$index)
+    global node lead feeders feeder_loads heads trunk_nets box_gates
+    set box $level,$index
+    if {[info exists feeders($box)]} {
+        set inst [lindex $feeders($box) end]
+        if {$feeder_loads([$inst getName]) < 8} {
+            incr feeder_loads([$inst getName])
+            return $inst
+        }
     }
     set above [expr {$level - 2}]
     if {$above >= 0} {
@@ -218,10 +232,21 @@ proc feeder {level index} {
     } else {
         set feed [[[lindex $lead end+[expr {$above + 1}]] findITerm A] getNet]
     }
-    set inst [place_buffer clock_feed_${level}_$index {*}$position]
+    set name clock_feed_${level}_$index
+    if {[dict get $box_gates $box] > 8} {
+        if {![info exists heads($box)]} {
+            set heads($box) [place_buffer $name {*}$position]
+            [$heads($box) findITerm A] connect $feed
+            lappend trunk_nets [[[$heads($box) findITerm X] getNet] getName]
+        }
+        set feed [[$heads($box) findITerm X] getNet]
+        set name ${name}_[expr {[info exists feeders($box)] ? [llength $feeders($box)] : 0}]
+    }
+    set inst [place_buffer $name {*}$position]
     [$inst findITerm A] connect $feed
-    lappend trunk_nets [$inst getName]
-    set feeders($level,$index) $inst
+    lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    lappend feeders($box) $inst
+    set feeder_loads($name) 1
     return $inst
 }
 
@@ -260,7 +285,7 @@ foreach gate $gates {
         [llength $registers] [expr {[llength $tap_nets] - $taps_before}] [$inst getName]]
     incr gate_number
 }
-puts "cts: [array size feeders] feeders for [llength $gates] clock gates"
+puts "cts: [array size feeder_loads] feeders for [llength $gates] clock gates"
 
 # Route the trunk and the feeders at double width and spacing
 # The H-trees below the lane gates run along the trunk's own lines, and at double width they crowded
@@ -423,7 +448,7 @@ foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
     }
 }
 set_dont_use $held_back
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 unset_dont_use $held_back
 puts "cts: hold repaired after [elapsed] s"
 

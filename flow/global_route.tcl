@@ -64,7 +64,7 @@ foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
     }
 }
 set_dont_use $held_back
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 unset_dont_use $held_back
 puts "grt: hold repaired after [elapsed] s"
 
