@@ -1,4 +1,4 @@
-# Synthesis hook: keep synchronizers, clock gates and SRAM pin registers
+# Synthesis hook: keep registers apart and map small memories
 
 # Select quietly and return the names, leaving out the warnings that tee also captures
 proc selected {args} {
@@ -40,3 +40,22 @@ foreach name [selected -list-mod cordic "cordic\$*"] {
     }
     puts "synth_keep: [llength $copies] step select registers kept in $name"
 }
+
+# Map the small memories to flip-flops and logic now
+# Left to synthesis, they are widened, trimmed of constant bits or retimed into ROM read ports first,
+# and the flip-flops no longer carry the RTL's names (derotated_i[0][13] for derotated_i[1][0]).
+# Larger memories stay for the flow's size check.
+memory_collect
+set small_memories {}
+foreach memory [selected t:\$mem_v2] {
+    set module [lindex [split $memory /] 0]
+    set cell [string range $memory [expr {[string length $module] + 1}] end]
+    set bits [expr {[rtlil::get_param -uint $module $cell WIDTH] * [rtlil::get_param -uint $module $cell SIZE]}]
+    if {$bits <= $::env(SYNTH_MEMORY_MAX_BITS)} {
+        lappend small_memories $memory
+    }
+}
+if {[llength $small_memories] > 0} {
+    memory_map {*}$small_memories
+}
+puts "synth_keep: [llength $small_memories] memories mapped to flip-flops and logic"
