@@ -127,3 +127,9 @@ reason = "The chain that starts with the fabric registers joins the core registe
 what = "unread_input"
 names = ["fab_htrans[0]"]
 reason = "The bridge answers IDLE and BUSY alike, and serves SEQ like NONSEQ, so only HTRANS[1] is decoded."
+
+# Kit DRC rules of the release run
+# The extra rules are left out, as the release run leaves them out above 10,000 cells. On the GDS of
+# run f1 three of their six parts found no marker, and the other three had not ended after two hours.
+[decks]
+extra_rules = false
