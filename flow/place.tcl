@@ -39,51 +39,6 @@ foreach region [$block getRegions] {
     puts "place: $moved cells moved into [$region getName]"
 }
 
-# Move the bank select of the read data to the array's east mouth
-# The placer puts each bit's 2:1 select between the two channels, whose inputs then cross a macro
-# row on Metal4 and TopMetal1 alone. In a trial global route this left 869 overflows on Metal4 over
-# the array, and 180 with the selects at the east mouth, next to the fit lanes that take them.
-proc capture_bank_of {net} {
-    if {$net eq "NULL" || ![regexp {^buffers\.capture\\?\[([01])\\?\]} [$net getName] -> bank]} {
-        return ""
-    }
-    return $bank
-}
-set selects {}
-foreach net [$block getNets] {
-    if {[capture_bank_of $net] ne "0"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        foreach other [$inst getITerms] {
-            if {[$other isInputSignal] && [capture_bank_of [$other getNet]] eq "1"} {
-                dict set selects [$inst getName] $inst
-            }
-        }
-    }
-}
-set array_east 0
-set channel_y {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} continue
-    set box [$inst getBBox]
-    set array_east [expr {max($array_east, [$box xMax])}]
-    lappend channel_y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
-}
-set channel_y [lsort -integer $channel_y]
-set low [expr {([lindex $channel_y 0] + [lindex $channel_y 2]) / 2}]
-set high [expr {([lindex $channel_y end-2] + [lindex $channel_y end]) / 2}]
-set dbu [$block getDbUnitsPerMicron]
-set rows [expr {max(1, ([dict size $selects] + 3) / 4)}]
-set index 0
-foreach {name inst} $selects {
-    set x [expr {$array_east + round((20 + 8 * ($index % 4)) * $dbu)}]
-    set y [expr {$low + ($high - $low) * ($index / 4) / $rows}]
-    $inst setLocation $x $y
-    incr index
-}
-puts "place: [dict size $selects] read data selects moved to the array's east mouth"
-
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
