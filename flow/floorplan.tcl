@@ -33,16 +33,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the starting utilization and a 2:1 outline
-# The margins keep the core origin on the site and row grid, which the tracks start from. With the
-# die twice as wide as tall, the core width is 2h + 4 margin_y - 2 margin_x for a core height h,
-# and the quadratic below solves for h.
-set utilization 0.52
+# Keep the frozen 2:1 outline
+# The outline was sized at RTL freeze for 52% starting utilization, and it stays fixed since then, so
+# that later synthesis changes no longer move it (the memory mapping of the second pass gave a die
+# 7.56 um narrower). The margins keep the core origin on the site and row grid, which the tracks
+# start from.
 set margin_x 10.08
 set margin_y 11.34
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-(4 * $margin_y - 2 * $margin_x) + sqrt(pow(4 * $margin_y - 2 * $margin_x, 2) + 8 * $core_area)) / 4}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_height 1345.68
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {2 * $die_height}]
 set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
