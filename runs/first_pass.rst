@@ -106,3 +106,50 @@ here.
 What did not run in this pass: the whole sign-off run, and the own checks of
 wire capacitance, global-route slack correlation and stage margins, which need
 the extracted final database and were not reached before the end of the session.
+
+Whole sign-off on run f1
+------------------------
+
+``signoff run signoff/ulsync.toml -j 6`` ran on the final database and GDS of run
+f1 and was stopped after 2 h 38 min, while three parts of the kit's extra DRC
+rules were still running. It therefore wrote no verdict. The checks that ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result on run f1
+   * - lock, design, size, coverage, bench, mutants, exceptions, constrained, sdc
+     - pass
+   * - placement, grid, macros, corners, clocks, routing, lvs
+     - every item passes; each failed only on its pending row, which has nothing
+       left to cover
+   * - rtl, structure, crossings, equiv, power, ir, gatesim
+     - did not run: Yosys refused the final netlist, where the net
+       ``clock_feed_0_0`` and the buffer that drives it share a name
+   * - parasitics
+     - 678 nets without parasitics, all from the tree script (same cause)
+   * - electrical
+     - slow corner: 162 pins over the slew limit (SRAM data registers, up to
+       3.56 ns against 2.507), 125 over the capacitance limit (up to 552 fF against
+       300), and the feeders ``clock_feed_1_0`` and ``clock_feed_3_3`` with fanouts
+       of 37 and 36 against 8
+   * - slack
+     - ``func`` setup -1.509 ns at the slow corner (171 endpoints,
+       ``lane.phase`` through the sine table), ``func`` hold -0.022 ns typical and
+       -0.070 ns fast, ``shift`` hold -0.911 ns at the slow corner from
+       ``bridge.held_addr`` to ``registers.access_addr`` (44 to 65 endpoints)
+   * - antenna
+     - 209 nets over the ratio, up to 233.7 against 200
+   * - drc
+     - the kit's main rules (front end, back end, wells) and three of the six
+       parts of its extra rules found no marker; the other three had not ended
+
+The worst setup path drives 424 fF from a ``sg13g2_buf_1`` and 322 fF from a
+``sg13g2_inv_2``. Repair before routing had judged those nets by the platform's
+Metal5 capacitance, half the extracted value, so it saw no violation there. The
+shift-mode hold misses come from the fabric clock's short tree: the flow's
+constraints took the crossings' hold as false, as ``func`` does, while in
+``shift`` both clocks pulse on the same edge. Each of these findings changed the
+flow of the second pass.

@@ -174,6 +174,34 @@ global route. Hold is at the fast corner.
      -
      -
      - GDS of 121 MB
+   * - p10
+     - 04b6c82
+     - placement, small memories mapped in synthesis, bank selects moved
+     - -0.48
+     - -3.77
+     -
+     -
+     -
+     - die 2,729.16 x 1,364.58 µm (derived), 52.07%; 1,628 s
+   * - c2
+     - 04b6c82
+     - clock tree with feeder heads, same-edge hold between clocks
+     - -0.76
+     - -12.83
+     - +0.07
+     -
+     -
+     - 537 balancing buffers; 363 s
+   * - g2
+     - 04b6c82
+     - global route, calibrated layer RC (repair not finished)
+     - -6.59 before repair
+     - -805.6
+     - -0.53
+     - 0 after 175 passes (7,273 s), 6 trunk nets without their rule
+     -
+     - incremental route after repair looped again
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
-(p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1).
+(p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
+f1), ``second_pass.rst`` (p10, c2, g2 and trial a1).
