@@ -201,7 +201,16 @@ global route. Hold is at the fast corner.
      - 0 after 175 passes (7,273 s), 6 trunk nets without their rule
      -
      - incremental route after repair looped again
+   * - p11
+     - 04b6c82
+     - placement of the committed flow (frozen outline, no move), in ``make ci``
+     - -0.45
+     - -2.60
+     -
+     -
+     -
+     - 51.77%; 1,647 s
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
-f1), ``second_pass.rst`` (p10, c2, g2 and trial a1).
+f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1).

@@ -52,8 +52,8 @@ Synthesis and placement (run p10)
 
 Synthesis took 174 s and gave 142,774 cells with 11,301 flip-flops, 48 fewer
 than before, because the sine-table index registers now stay ahead of their
-ROMs as the RTL has them. On this synthesized database signoff's ``rtl`` check
-passes (11,366 of 11,500 registers proved, 134 undecided that rest on 64 random
+ROMs as the RTL has them. On a synthesized database of the same inputs (the same
+142,774 cells) signoff's ``rtl`` check passes (11,366 of 11,500 registers proved, 134 undecided that rest on 64 random
 runs with no difference) and ``equiv`` passes.
 
 The floorplan still sized the core from the cell area, so the die came out at
@@ -120,10 +120,20 @@ The frozen outline is now fixed in ``flow/floorplan.tcl`` rather than derived
 from the cell area. On the synthesized netlist of run p10 it gives 51.77%
 starting utilization (``make check-utilization``, limit 51.5 to 52.5%).
 
+Placement of the committed flow (run p11)
+-----------------------------------------
+
+The test command ran the committed flow (no bank-select move, frozen outline) on
+a clean checkout of commit f50ac92 in 2,200 s, with every step passing.
+Placement took 1,647 s at four threads and ended at WNS -0.45 ns, TNS -2.60 ns,
+still short of the -0.376 ns target. The worst paths are the coarse estimator's
+step sum (``update_step_imag[19]``, -0.453 ns) and the CORDIC's rotation step
+(``fit.angle_unit.y[19]``, -0.354 ns). ``flow/check_floorplan.tcl`` passed all
+67 items.
+
 What did not run
 ----------------
 
 The second pass did not reach detailed routing, the final views, the own checks
-on a routed database, or a whole sign-off run. The flow as committed (no bank-
-select move, frozen outline) has been run through placement only, in the test
-command.
+on a routed database, or a whole sign-off run. The flow as committed has been
+run through placement only (run p11).

@@ -32,7 +32,7 @@ across a hierarchy does not apply.
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two survivors that no port shows, see below) | `signoff run --only mutants` |
 | Starting utilization | 52% | 51.88% (die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p8 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | not met: -0.48 ns, TNS -3.77 ns with small memories mapped in synthesis (-0.28 ns before, run p8) | `make place`, run p10 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | not met: -0.45 ns, TNS -2.60 ns with small memories mapped in synthesis (-0.28 ns before, run p8) | `make ci`, run p11 |
 | Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.248 ns, 0.279 ns after the tree | `flow/clock_report.tcl`, run c1 |
 | Setup and hold, both modes, 5% OCV | no violation | not met: on run f1 `func` setup -1.509 ns, hold -0.022 ns (typical) and -0.070 ns (fast), `shift` hold -0.911 ns; after the tree of run c2 setup -0.76 ns, hold +0.07 ns | whole `signoff` run on f1 (stopped in DRC), run c2 |
 | Static IR drop | 3% per rail | not run (Yosys refused the netlist of run f1) | |
@@ -80,8 +80,9 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   non-default rule off six trunk nets, five of the H-tree's last level and its
   root. The overflow it fought was horizontal, at the array's east mouth where
   the bank selects had been moved, and in the column gap. The move is out of the
-  flow again, and the flow as committed has not been routed yet.
-- Setup is not met. Placement gives -0.48 ns (run p10) against the target of
+  flow again, and the flow as committed has been run through placement only
+  (run p11, in the test command).
+- Setup is not met. Placement gives -0.45 ns (run p11) against the target of
   -0.376 ns, and the tree -0.76 ns (run c2), on the CORDIC's rotation step, which
   does two micro-rotations a cycle with 21-bit ripple additions, and on the
   coarse estimator's step sum. On the global routes with the calibrated layer RC
@@ -92,8 +93,8 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   tree script named created nets after their buffers. The script now names them
   apart and the final stage stops on any such clash, but the checks that read the
   netlist (`rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`, `gatesim`)
-  have not run on a routed database. On the synthesized database of run p10 `rtl`
-  and `equiv` pass.
+  have not run on a routed database. On a synthesized database of the same
+  inputs as run p10 (142,774 cells) `rtl` and `equiv` pass.
 - On run f1 162 pins broke the slew limit and 125 the capacitance limit at the
   slow corner, and two feeders drove 37 and 36 clock gates against a fanout limit
   of 8. The flow now repairs with calibrated layer capacitance and splits feeders
