@@ -306,6 +306,36 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets clk_fab]] -buf_list $cloc
     -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 puts "cts: trees built below [llength $tap_nets] taps after [elapsed] s"
 
+# Split tree buffers over the fanout limit
+# The tree builder can hang more than eight clusters on one buffer (16 below a lane tap of run
+# c3), so such a buffer gets twins beside it that drive the loads west to east in equal shares.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} continue
+    set driver [[$net getFirstOutput] getInst]
+    set shares [expr {int(ceil([llength $loads] / 8.0))}]
+    set share [expr {int(ceil([llength $loads] / double($shares)))}]
+    set loads [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    for {set part 1} {$part < $shares} {incr part} {
+        set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_$part]
+        $twin setLocation {*}[$driver getLocation]
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block [$net getName]_$part]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        foreach load [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $twin_net
+        }
+    }
+    puts "cts: [$net getName] split from [llength $loads] loads into $shares"
+    incr split
+}
+puts "cts: $split tree buffers split"
+
 # Legalize the tree buffers
 detailed_placement
 
