@@ -19,11 +19,12 @@ puts "grt: read [llength [$block getInsts]] instances after [elapsed] s"
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # Reserve routing capacity
-# Crowding on Metal2 slows detailed routing most, so it keeps the most in reserve. Reserves of 0.65
-# and 0.5 on Metal2 and Metal3 left the column gap overflowing after 50 passes.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+# Usage stays below half of every layer, so the reserve is kept small. On the tree of run c3,
+# reserves of 0.5, 0.3 and 0.1 still overflowed after 23 passes (over 20 minutes at four threads),
+# while 0.3, 0.15 and 0.05 routed with no overflow in 3 minutes 54 seconds.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # Route globally
 # The router stops after 30 passes and the overflow left is judged below. It writes a congestion
