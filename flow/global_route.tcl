@@ -50,9 +50,11 @@ estimate_parasitics -global_routing
 
 # Repair setup at the slow corner
 # Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist
-# without a single move. Buffering is skipped too, because it strung dozens of single-drive buffers
-# along the CORDIC's paths and then failed on them, while sizing alone reached the same slack.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+# without a single move. Buffering stays on here: the global routes put the lane clock gates'
+# enables, which run from the scheduler to the gates at their box centres, at -3.3 ns after slew
+# repair, and sizing cannot split those wires (trial R2 on the tree of run c3: -3.30 ns to -0.89 ns
+# with 306 buffers).
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 puts "grt: setup repaired after [elapsed] s"
 
 # Repair hold at both corners with the delay cells of the hold list
