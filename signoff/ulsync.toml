@@ -133,3 +133,9 @@ reason = "The bridge answers IDLE and BUSY alike, and serves SEQ like NONSEQ, so
 # run f1 three of their six parts found no marker, and the other three had not ended after two hours.
 [decks]
 extra_rules = false
+
+# Top bit of the level exponent
+[[allow]]
+what = "constant_output"
+names = ["res_data[53]"]
+reason = "Bit 5 of LEVEL_N in the result beat. A coarse sum is sign-extended to 40 bits, so the exponent n is at most 24 and the field's top bit is always 0."
