@@ -211,6 +211,62 @@ global route. Hold is at the fast corner.
      -
      - 51.77%; 1,647 s
 
+   * - c3
+     - 04b6c82
+     - clock tree on p11's placement, separate checkout, 6 threads
+     - -0.74
+     - -10.21
+     - +0.08
+     -
+     -
+     - one tree buffer at fanout 16; 417 s
+   * - p12
+     - 04b6c82
+     - placement, third pass (clean checkout)
+     - -0.45
+     - -2.60
+     -
+     -
+     -
+     - repeats p11; 1,675 s
+   * - c4
+     - 04b6c82
+     - clock tree, tree buffers split at eight loads
+     - -0.74
+     - -10.21
+     - +0.08
+     -
+     -
+     - 525 balancing buffers; 321 s
+   * - g3
+     - 04b6c82
+     - global route, reserves 0.3/0.15/0.05, setup repair with buffering, antenna repair
+     - -0.89 (-3.61 before repair)
+     - -35.41
+     - -0.11
+     - 7 after 30 passes, 0 after repair
+     -
+     - 0 antenna nets on the global routes; 2,351 s
+   * - r3
+     - 04b6c82
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 5.18 m of wire, 667,297 vias; 84 antenna nets; 5,289 s
+   * - f3
+     - 04b6c82
+     - fill, final views, GDS and the whole sign-off run
+     - -1.518 (sign-off)
+     - -199.7 (sign-off)
+     - -0.044
+     -
+     - 0 (kit's main rules)
+     - LVS clean; GDS of 125 MB; sign-off 2,349 s
+
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
-f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1).
+f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
+c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1).

@@ -9,19 +9,18 @@ AHB-Lite register port on a 100 MHz fabric clock (`clk_fab`), eight 256x48 LTF
 buffers and one 256x32 reference store.
 
 The block is **not signed off**. The RTL is frozen (commit 04b6c82) with the
-outline 2,736.72 x 1,368.36 µm, now fixed in the floorplan script. The first full
-pass routed the block with no router marker and wrote the GDS (runs c1 to f1 in
-`runs/first_pass.rst`). The whole sign-off run on it passed its placement,
-grid, macro, routing and LVS checks, and the kit's main DRC rules left no
-marker, but it could not read the final netlist and was stopped in the extra DRC
-rules. The second pass
-(`runs/second_pass.rst`) rebuilt the block from a clean checkout with the fixes
-that run called for and stopped in global routing, so no GDS of the current flow
-exists yet. Setup is not met. Every check that is not met stands in
-`signoff/pending` with its figure. The flat block has one level, so flat timing
-across a hierarchy does not apply.
+outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script. The third pass
+(`runs/third_pass.rst`) rebuilt the block
+from a clean checkout to the GDS in 2 h 48 min of stages and ran the own checks
+and the whole sign-off run on it in both modes at every corner (runs p12 to f3).
+Routing, LVS, the kit's main DRC rules, gate-level simulation, `rtl`, `equiv`,
+crossings, power and IR drop pass there. Setup misses by 1.518 ns at the slow
+corner, hold by up to 44 ps, and slew, capacitance, antenna and clock-tree
+figures miss too. Every check that is not met stands in `signoff/pending` with
+its figure. The flat block has one level, so flat timing across a hierarchy does
+not apply.
 
-![Routed layout](runs/route.png)
+![Routed layout of run f3](runs/third_pass.png)
 
 ## Targets
 
@@ -33,11 +32,11 @@ across a hierarchy does not apply.
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two survivors that no port shows, see below) | `signoff run --only mutants` |
 | Starting utilization | 52% | 51.88% (die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p8 |
 | Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | not met: -0.45 ns, TNS -2.60 ns with small memories mapped in synthesis (-0.28 ns before, run p8) | `make ci`, run p11 |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.248 ns, 0.279 ns after the tree | `flow/clock_report.tcl`, run c1 |
-| Setup and hold, both modes, 5% OCV | no violation | not met: on run f1 `func` setup -1.509 ns, hold -0.022 ns (typical) and -0.070 ns (fast), `shift` hold -0.911 ns; after the tree of run c2 setup -0.76 ns, hold +0.07 ns | whole `signoff` run on f1 (stopped in DRC), run c2 |
-| Static IR drop | 3% per rail | not run (Yosys refused the netlist of run f1) | |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | Metal2 +96.5%, Metal3 -1.7%, Metal4 -6.4%, Metal5 -51.9%, TopMetal1 -7.4% with the platform's RC; the flow now uses values fitted to this extraction (`flow/layer_rc.tcl`), not measured on a new routing yet | `make check-wire-cap`, run f1 |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | 1,052 ps worst, 788 ps at the 95th percentile (clock-tree nets renamed in a copy) | `make check-slack`, run f1 |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.924 ns, 0.715 ns extracted (2.248 ns, 0.279 ns on the tree's own estimate in run c1) | `make clock-report`, run f3 |
+| Setup and hold, both modes, 5% OCV | no violation | not met: `func` setup -1.518 ns (slow), hold -0.044 ns (fast); `shift` hold -0.044 ns (fast) | whole `signoff` run on f3 |
+| Static IR drop | 3% per rail | 0.080% (VSS), 0.062% (VDD), with ideal supplies on the TopMetal1 pins | whole `signoff` run on f3 |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met on Metal2: -13.8%; Metal3 +0.1%, Metal4 -9.0%, Metal5 +2.8%, TopMetal1 -6.6% with the fitted layer RC | `make check-wire-cap`, run f3 |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 570 ps worst, 217 ps at the 95th percentile | `make check-slack`, run f3 |
 | Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 142,774 cells, 11,301 flip-flops (69,681 logic cells of 143,210 in run p8) | `make synth`, run p10 |
 
 Figures come from RTL commit 04b6c82. Each names its run, and the records in
@@ -59,7 +58,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | The test command: model self-test, case check, four-state reset check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan, scan and utilization checks, and `signoff --early` on the placed database |
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes |
-| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`) |
+| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 3 h 35 min from a clean checkout (run f3). Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
@@ -76,43 +75,31 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
 
 ## Open items
 
-- Global routing of the second pass (run g2) needed 175 passes and took the
-  non-default rule off six trunk nets, five of the H-tree's last level and its
-  root. The overflow it fought was horizontal, at the array's east mouth where
-  the bank selects had been moved, and in the column gap. The move is out of the
-  flow again, and the flow as committed has been run through placement only
-  (run p11, in the test command).
-- Setup is not met. Placement gives -0.45 ns (run p11) against the target of
-  -0.376 ns, and the tree -0.76 ns (run c2), on the CORDIC's rotation step, which
-  does two micro-rotations a cycle with 21-bit ripple additions, and on the
-  coarse estimator's step sum. On the global routes with the calibrated layer RC
-  the worst slack before repair was -6.59 ns (run g2), and the whole sign-off run
-  on run f1 read -1.509 ns, where long nets were driven by single-drive cells.
-  Both units need an RTL change for timing.
-- On run f1 the whole sign-off run could not read the final netlist, because the
-  tree script named created nets after their buffers. The script now names them
-  apart and the final stage stops on any such clash, but the checks that read the
-  netlist (`rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`, `gatesim`)
-  have not run on a routed database. On a synthesized database of the same
-  inputs as run p10 (142,774 cells) `rtl` and `equiv` pass.
-- On run f1 162 pins broke the slew limit and 125 the capacitance limit at the
-  slow corner, and two feeders drove 37 and 36 clock gates against a fanout limit
-  of 8. The flow now repairs with calibrated layer capacitance and splits feeders
-  at eight gates. Not measured on a routed database yet.
-- `shift` hold missed by up to 0.91 ns on the crossings from the fabric's held
-  address to the core (run f1). The flow now checks hold between the clocks on
-  the same edge and repairs it (hold +0.07 ns after the tree of run c2).
-- 209 nets broke the antenna ratio in run r2. The global-route stage now repairs
-  them, which left no net over the ratio on the global routes in trial a1.
-- DRC on the GDS of run f1: the reports of the kit's main rules hold no marker,
-  but the check was stopped before its verdict. The extra rules
-  are left out, as the release run leaves them out for over 10,000 cells; three
-  of their six parts found no marker and three had not ended after two hours.
-- The own checks of wire capacitance and global-route slack have only the
-  figures of run f1. The flow's layer capacitance is now fitted to that
-  extraction and needs a new routed database to be judged.
-- `make signoff` has not completed from a clean checkout. The second pass reached
-  global routing after 37 minutes, and the global route alone took two hours.
+- Setup misses by 1.518 ns at the slow corner (720 endpoints, run f3). The worst
+  path is the coarse estimator's step sum, where 0.51 ns of the loss is skew
+  between two taps and 1.04 ns is one `xnor2_1` driving 99.5 fF. The CORDIC's
+  rotation step, the lanes' shared product and the register read mux follow. A
+  trial RTL change to the CORDIC and the step sum gained 0.7 ns at placement but
+  nothing at global route, where other paths took over, so it is not in the RTL.
+- The tree script estimates every clock wire as a trunk wire, so the leaf wires
+  are taken as too fast and the taps are balanced on that estimate. On the
+  extracted routes the slow corner's insertion delay is 2.924 ns and skew
+  0.715 ns (limits 2.7 and 0.6), and one clock pin has 220 ps of slew at
+  typical (limit 150).
+- Hold misses by up to 44 ps at the fast corner on SRAM data inputs and fit-lane
+  scan inputs (43 endpoints in `func`, 38 in `shift`).
+- 79 pins exceed the slew limit and 38 the capacitance limit at the slow corner
+  (run f3), on long nets that the repairs at global route left.
+- 84 nets break the antenna ratio on the detailed routes, though the repair on
+  the global routes left none (run g3).
+- Global routing now clears its overflow in one round with reserves of 0.3, 0.15
+  and 0.05 (run g3, 2,351 s with repair), but detailed routing takes 5,289 s,
+  most of it on Metal2 markers.
+- The layer capacitance of the estimates is within 10% of extraction on every
+  layer but Metal2 (-13.8%). Global-route slack differs from sign-off by up to
+  570 ps, and the stage margins are below the measured slack loss.
+- The kit's extra DRC rules are left out, as the release run leaves them out for
+  over 10,000 cells; density is not checked.
 - The second fit pass gives no measurable gain over the first with 13-tone
   segments (reference model channel study, row 17 of the design review).
 - Two mutants survive: `coarse.rounded_valid` without its reset and the fit
