@@ -7,8 +7,9 @@ f3). The RTL is the frozen one (commit 04b6c82). Every stage ran with the
 content of flow commit 45bdbd3: the checkout ran ``make cts`` and then
 ``make signoff``, and each of the three flow commits made during the pass
 changed a stage that had not yet started there, except the last, after which the
-first attempt at the global-route stage was stopped and the stage rerun. Stages up to placement ran
-at four threads, the back end at eight and the sign-off run on eight cores.
+first attempt at the global-route stage was stopped and the stage rerun. Stages
+up to placement ran at four threads, the back end at eight and the sign-off run
+on eight cores.
 ``make signoff`` was started with ``ROUTE_WNS_LIMIT=-4`` and
 ``ROUTE_OVERFLOW_LIMIT=20``, so that the global-route stage would hand on its
 database whatever its slack and a handful of overflows.
@@ -68,9 +69,10 @@ T2). The tree script places each lane gate at the centre of its box, far from
 the scheduler logic that computes its enable, and the gate's clock pin sees the
 clock 0.41 ns after the source against 2.81 ns at the launching register. The
 last ``nand4_1`` of one enable drives 0.149 pF of wire on the global routes,
-against 0.062 pF estimated from placement, because the route runs around the
-macro rows. Sizing cannot split such a wire, so the stage's setup repair now
-buffers.
+against 0.062 pF estimated from placement. The route is about twice the
+estimated length, which suggests a detour around the macro rows (the route
+itself was not inspected). Sizing cannot split such a wire, so the stage's setup
+repair now buffers.
 
 Synthesis, placement and tree (runs p12 and c4)
 -----------------------------------------------
@@ -179,8 +181,9 @@ The layer capacitance fitted to run f1 now holds on every layer but Metal2, wher
 the estimate is 13.8% low. The tree's insertion delay and skew miss at the slow
 corner on the extracted routes, while they passed on the tree's own estimate in
 run c1. The tree script estimates every clock wire as a trunk wire on the upper
-metals, so the leaf wires on Metal2 and Metal3 are taken as far too fast, and
-the tap balancing works on that estimate.
+metals (``set_wire_rc -clock -resistance 3.0e-4``), while the layer values of
+Metal2 and Metal3 are 2.5e-3 and 1.5e-3, five to eight times that. This is the likely cause, since the tap balancing works on
+that estimate; it has not been measured apart.
 
 Whole sign-off run
 ------------------
@@ -245,8 +248,8 @@ estimate. An ``xnor2_1`` that drives 99.5 fF adds 1.04 ns. The hold misses are
 SRAM data inputs and fit-lane scan inputs fed from the LTF buffers' data pins,
 by 44 ps at most.
 
-Trial after the pass
---------------------
+Trials not taken into the flow
+------------------------------
 
 Trial D1 reran the global-route stage on run c4's tree (six threads) with a
 slew, capacitance and fanout repair and an incremental route after antenna
