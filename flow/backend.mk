@@ -3,13 +3,13 @@
 STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/setup.tcl flow/layer_rc.tcl
 BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts grt route final clock-report final-image
+.PHONY: cts grt route eco final clock-report final-image
 
 # Clock trees, then setup and hold repair on the built tree
 cts: $(BUILD_DIR)/cts/ulsync.odb
 
 $(STAMPS)/cts.sha256: FORCE | $(BUILD_DIR)/place/ulsync.odb
-	$(call hash_inputs,flow/cts.tcl $(STAGE_INPUTS) $(BUILD_DIR)/place/ulsync.odb,THREADS=$(BACKEND_THREADS))
+	$(call hash_inputs,flow/cts.tcl flow/clock_taps.tcl $(STAGE_INPUTS) $(BUILD_DIR)/place/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/cts/ulsync.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(@D)
@@ -35,11 +35,22 @@ $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(@D)
 	$(call timed,route,$(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
 
+# Tap balancing, repairs and antenna repair on the extracted routes
+eco: $(BUILD_DIR)/eco/ulsync.odb
+
+$(STAMPS)/eco.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
+	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
+		$(PLATFORM_DIR)/rcx_patterns.rules,THREADS=$(BACKEND_THREADS))
+
+$(BUILD_DIR)/eco/ulsync.odb: $(STAMPS)/eco.sha256
+	@mkdir -p $(@D)
+	$(call timed,eco,$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log)
+
 # Fill, final database, DEF, netlist, GDS and extracted timing
 final: $(BUILD_DIR)/final/ulsync.gds
 
-$(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
-	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
+$(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/eco/ulsync.odb
+	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/eco/ulsync.odb \
 		$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 		$(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,THREADS=$(BACKEND_THREADS))
 
