@@ -36,6 +36,8 @@ $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	$(call timed,route,$(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
 
 # Tap balancing, repairs and antenna repair on the extracted routes
+# The stage is not yet in the chain to the final views: its first run (e4) cut the clock port's
+# wire at the pin, and the final stage's extraction then failed.
 eco: $(BUILD_DIR)/eco/ulsync.odb
 
 $(STAMPS)/eco.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
@@ -49,8 +51,8 @@ $(BUILD_DIR)/eco/ulsync.odb: $(STAMPS)/eco.sha256
 # Fill, final database, DEF, netlist, GDS and extracted timing
 final: $(BUILD_DIR)/final/ulsync.gds
 
-$(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/eco/ulsync.odb
-	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/eco/ulsync.odb \
+$(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
+	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
 		$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 		$(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,THREADS=$(BACKEND_THREADS))
 
