@@ -265,8 +265,36 @@ global route. Hold is at the fast corner.
      -
      - 0 (kit's main rules)
      - LVS clean; GDS of 125 MB; sign-off 2,349 s
+   * - e4
+     - 04b6c82
+     - repair stage on the extracted routes of r3
+     - -0.884 (stage's own timing)
+     - -9.44
+     - +0.030
+     -
+     - 0
+     - 67 clock delay buffers, 10 hold buffers, 1,579 nets rerouted; 0 antenna nets; 6,809 s
+   * - f4
+     - 04b6c82
+     - final views of e4; extraction stopped (``clk_core`` cut at the port)
+     - -3.088 (own extraction)
+     - -68.4
+     - -0.29
+     -
+     -
+     - not signed off; the stage left the chain to the final views
+   * - p13
+     - trial
+     - placement of a trial RTL change for setup, separate checkout
+     - -0.56
+     - -2.74
+     -
+     -
+     -
+     - 146,755 cells; starting utilization 52.16%
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
 f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
-c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1).
+c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
+``routed_repair.rst`` (C5, E1, E2, e4, f4 and p13).

@@ -18,7 +18,10 @@ crossings, power and IR drop pass there. Setup misses by 1.518 ns at the slow
 corner, hold by up to 44 ps, and slew, capacitance, antenna and clock-tree
 figures miss too. Every check that is not met stands in `signoff/pending` with
 its figure. The flat block has one level, so flat timing across a hierarchy does
-not apply.
+not apply. A stage that repairs the routed block on its own extraction
+(`make eco`, `runs/routed_repair.rst`) ran to the end once (run e4), but its
+rerouting cut the clock port net and moved the trunk's arrivals, so it is not yet
+in the chain to the final views and run f3 stays the state of record.
 
 ![Routed layout of run f3](runs/third_pass.png)
 
@@ -58,6 +61,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | The test command: model self-test, case check, four-state reset check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan, scan and utilization checks, and `signoff --early` on the placed database |
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes |
+| `make eco` | Repair stage on the extracted detailed routes, into `build/eco` (not yet used by `make final`, see open items) |
 | `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 3 h 35 min from a clean checkout (run f3). Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
@@ -81,11 +85,22 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   rotation step, the lanes' shared product and the register read mux follow. A
   trial RTL change to the CORDIC and the step sum gained 0.7 ns at placement but
   nothing at global route, where other paths took over, so it is not in the RTL.
-- The tree script estimates every clock wire as a trunk wire, so the leaf wires
-  are taken as too fast and the taps are balanced on that estimate. On the
-  extracted routes the slow corner's insertion delay is 2.924 ns and skew
-  0.715 ns (limits 2.7 and 0.6), and one clock pin has 220 ps of slew at
-  typical (limit 150).
+  A second trial (run p13), with carry-save sums in the coarse estimator and
+  copies of late control registers, leaves only the CORDIC's double
+  micro-rotation negative at placement (-0.56 ns), bit-exact at 2,537 cycles; it
+  is not in the RTL either.
+- The taps are balanced on placement estimates, and the routed trunk does not
+  follow them. On the extracted routes the slow corner's insertion delay is
+  2.924 ns and skew 0.715 ns (limits 2.7 and 0.6), and one clock pin has 220 ps
+  of slew at typical (limit 150). The tap means spread over 2.264 to 2.959 ns,
+  and one trunk net, `clock_trunk_2_2_net`, carries 306 fF where a reroute gave
+  186 fF (run f3 against run f4).
+- The repair stage on the extracted routes (`make eco`) is not in the chain to
+  the final views. In run e4 its detailed routing rerouted trunk nets that it
+  never touched, moving the taps it had just balanced, and cut `clk_core` at the
+  port pin, which the final stage's extraction then stopped on. Its repairs time
+  every changed net without its wire, so its slew buffers and hold repair were
+  misjudged: own extraction of f4 reads setup -3.088 ns and hold -0.29 ns.
 - Hold misses by up to 44 ps at the fast corner on SRAM data inputs and fit-lane
   scan inputs (43 endpoints in `func`, 38 in `shift`).
 - 79 pins exceed the slew limit and 38 the capacitance limit at the slow corner
