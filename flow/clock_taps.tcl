@@ -1,4 +1,4 @@
-# Clock tap arrivals
+# Clock tap procedures
 
 # Latest rising arrival of the core clock at a pin at the slow corner
 proc arrival {pin} {
@@ -47,4 +47,23 @@ proc tap_arrivals {} {
         }
     }
     return [dict map {tap values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Put a balancing buffer right after a tap
+# pad_master is the buffer's master.
+proc pad_after {tap name} {
+    global pad_master
+    set block [ord::get_db_block]
+    set output [$tap findITerm X]
+    set net [$output getNet]
+    set pad [odb::dbInst_create $block $pad_master $name]
+    $pad setLocation {*}[$tap getLocation]
+    $pad setPlacementStatus PLACED
+    set link [odb::dbNet_create $block ${name}_net]
+    $link setSigType CLOCK
+    $output disconnect
+    $output connect $link
+    [$pad findITerm A] connect $link
+    [$pad findITerm X] connect $net
+    return $pad
 }

@@ -380,18 +380,7 @@ for {set round 1} {$round <= 12} {incr round} {
     set added 0
     dict for {name mean} $means {
         if {$target - $mean <= $tolerance} continue
-        set tap [dict get $tap_names $name]
-        set output [$tap findITerm X]
-        set net [$output getNet]
-        set pad [odb::dbInst_create $block $pad_master clock_pad_$pads]
-        $pad setLocation {*}[$tap getLocation]
-        $pad setPlacementStatus PLACED
-        set link [odb::dbNet_create $block clock_pad_${pads}_net]
-        $link setSigType CLOCK
-        $output disconnect
-        $output connect $link
-        [$pad findITerm A] connect $link
-        [$pad findITerm X] connect $net
+        pad_after [dict get $tap_names $name] clock_pad_$pads
         incr pads
         incr added
     }

@@ -112,17 +112,7 @@ dict for {name mean} $means {
     }
     # Add buffers right after the tap
     for {} {$change > 0} {incr change -1} {
-        set output [$tap findITerm X]
-        set net [$output getNet]
-        set pad [odb::dbInst_create $block $pad_master clock_pad_eco_$pad_number]
-        $pad setLocation {*}[$tap getLocation]
-        $pad setPlacementStatus PLACED
-        set link [odb::dbNet_create $block clock_pad_eco_${pad_number}_net]
-        $link setSigType CLOCK
-        $output disconnect
-        $output connect $link
-        [$pad findITerm A] connect $link
-        [$pad findITerm X] connect $net
+        pad_after $tap clock_pad_eco_$pad_number
         incr pad_number
         incr added
     }
