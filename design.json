@@ -7,6 +7,7 @@
     "rtl/sram_256x48.sv",
     "rtl/sram_256x32.sv",
     "rtl/sine_table.sv",
+    "rtl/prefix_adder.sv",
     "rtl/cordic.sv",
     "rtl/fit_lane.sv",
     "rtl/fit_combiner.sv",

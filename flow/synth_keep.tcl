@@ -28,18 +28,41 @@ foreach module {ltf_buffers ref_store sram_256x48 sram_256x32} {
     keep_cells $module t:\$*dff*
 }
 
+# Keep the registers that drive the named wires, and fail if there are none
+proc keep_copies {module wires what} {
+    foreach name [selected -list-mod $module "$module\$*"] {
+        set patterns [lmap wire $wires {string cat "$name/w:" $wire}]
+        set unions [lrepeat [expr {[llength $patterns] - 1}] %u]
+        set copies [selected {*}$patterns {*}$unions %ci1 "$name/t:\$*dff*" %i]
+        if {[llength $copies] == 0} {
+            error "synth_keep: no $what found in $name"
+        }
+        foreach copy $copies {
+            setattr -set keep 1 $copy
+        }
+        puts "synth_keep: [llength $copies] $what kept in $name"
+    }
+}
+
 # Keep the CORDIC's copies of its step select apart
 # They hold equal values, and merged they would load one select bit with every shifter.
-foreach name [selected -list-mod cordic "cordic\$*"] {
-    set copies [selected "$name/w:shift_select_*" "$name/w:combine_select_*" %u %ci1 "$name/t:\$*dff*" %i]
-    if {[llength $copies] == 0} {
-        error "synth_keep: no step select copies found in $name"
-    }
-    foreach copy $copies {
-        setattr -set keep 1 $copy
-    }
-    puts "synth_keep: [llength $copies] step select registers kept in $name"
+keep_copies cordic {shift_select_* combine_select_*} "step select registers"
+
+# Keep the combiner's clear copies and the lanes' issue windows apart
+# Merged, one late register would again load every residual or every lane clock gate.
+keep_copies fit_combiner {clear_cfo_* clear_timing_*} "residual clear registers"
+keep_copies fit_scheduler {*issue_window_copy} "issue window registers"
+
+# Keep the named levels of every prefix adder
+# Area recovery would otherwise fold each tree back into a ripple carry, 40 gates deep in the CORDIC.
+set prefix_adders [selected -list-mod prefix_adder "prefix_adder\$*"]
+if {[llength $prefix_adders] == 0} {
+    error "synth_keep: no prefix adders found"
 }
+foreach name $prefix_adders {
+    setattr -set keep 1 "$name/w:kept_generate"
+}
+puts "synth_keep: levels kept in [llength $prefix_adders] prefix adders"
 
 # Map the small memories to flip-flops and logic now
 # Left to synthesis, they are widened, trimmed of constant bits or retimed into ROM read ports first,

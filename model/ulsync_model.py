@@ -735,15 +735,24 @@ def check_sine_table(report):
         report("rtl/sine_table.sv is missing")
         return False
     entries = {}
+    terms = {}
     for line in rtl.read_text().splitlines():
         line = line.strip()
         if line.startswith("8'd") and "=" in line:
             index = int(line.split(":")[0][3:])
             values = line.split("{")[2].split("}")[0].split(",")
-            entries[index] = tuple(int(v.strip().replace("10'sd", "")) for v in values)
+            parsed = tuple((-1 if v.strip().startswith("-") else 1) * int(v.split("'sd")[1])
+                           for v in values)
+            if "negative_sum_value" in line:
+                terms[index] = parsed
+            else:
+                entries[index] = parsed
     bad = [i for i in range(256) if entries.get(i) != SINE[i]]
     report(f"sine table: {256 - len(bad)} of 256 entries of rtl/sine_table.sv match")
-    return not bad
+    bad_terms = [i for i in range(256)
+                 if terms.get(i) != (-SINE[i][1] - SINE[i][0], SINE[i][0] - SINE[i][1])]
+    report(f"sine table: {256 - len(bad_terms)} of 256 derotation terms of rtl/sine_table.sv match")
+    return not bad and not bad_terms
 
 
 def check_cordic(report):

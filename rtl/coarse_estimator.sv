@@ -26,6 +26,36 @@ module coarse_estimator (
 
   localparam int USERS = 18;
 
+  // Reduce three operands to a sum and a carry vector
+  function automatic logic [41:0] carry_save_21(input logic [20:0] first, input logic [20:0] second,
+                                                input logic [20:0] third);
+    carry_save_21[20:0] = first ^ second ^ third;
+    carry_save_21[41:21] = {(first[19:0] & second[19:0]) | (first[19:0] & third[19:0]) |
+                            (second[19:0] & third[19:0]), 1'b0};
+  endfunction
+
+  // Add five operands through a carry-save tree and one adder
+  function automatic logic [26:0] tree_sum_27(input logic [26:0] first, input logic [26:0] second,
+                                              input logic [26:0] third, input logic [26:0] fourth,
+                                              input logic [26:0] fifth);
+    logic [26:0] sum_a;
+    logic [26:0] carry_a;
+    logic [26:0] sum_b;
+    logic [26:0] carry_b;
+    logic [26:0] sum_c;
+    logic [26:0] carry_c;
+    sum_a = first ^ second ^ third;
+    carry_a = {(first[25:0] & second[25:0]) | (first[25:0] & third[25:0]) |
+               (second[25:0] & third[25:0]), 1'b0};
+    sum_b = fourth ^ fifth ^ sum_a;
+    carry_b = {(fourth[25:0] & fifth[25:0]) | (fourth[25:0] & sum_a[25:0]) |
+               (fifth[25:0] & sum_a[25:0]), 1'b0};
+    sum_c = sum_b ^ carry_b ^ carry_a;
+    carry_c = {(sum_b[25:0] & carry_b[25:0]) | (sum_b[25:0] & carry_a[25:0]) |
+               (carry_b[25:0] & carry_a[25:0]), 1'b0};
+    tree_sum_27 = sum_c + carry_c;
+  endfunction
+
   // Input stage
   logic signed [11:0] input_real [2];
   logic signed [11:0] input_imag [2];
@@ -54,6 +84,8 @@ module coarse_estimator (
   logic signed [18:0] real_low [2];
   logic signed [18:0] imag_high [2];
   logic signed [18:0] imag_low [2];
+  logic        [26:0] real_terms [2][5];
+  logic        [26:0] imag_terms [2][5];
   logic signed [26:0] product_real [2];
   logic signed [26:0] product_imag [2];
 
@@ -70,6 +102,8 @@ module coarse_estimator (
   logic [USERS-1:0]   target [2];
   logic [1:0]         rounded_reading;
   logic [USERS-1:0]   rounded_target [2];
+  logic        [41:0] step_vectors_real;
+  logic        [41:0] step_vectors_imag;
   logic signed [20:0] merged_step_real;
   logic signed [20:0] merged_step_imag;
 
@@ -159,12 +193,25 @@ module coarse_estimator (
   end
 
   // Sum the partial products and round
+  // The subtracted products enter complemented, and the ones that complete their negation join
+  // the rounding constant (128 + 64 + 1). A carry-save tree takes the five terms to one adder,
+  // because synthesis chains the adders of a written sum.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      product_real[a] = (27'(shared_high[a]) <<< 6) + 27'(shared_low[a])
-                      - (27'(real_high[a]) <<< 6) - 27'(real_low[a]) + 27'sd128;
-      product_imag[a] = (27'(shared_high[a]) <<< 6) + 27'(shared_low[a])
-                      - (27'(imag_high[a]) <<< 6) - 27'(imag_low[a]) + 27'sd128;
+      real_terms[a][0] = 27'(shared_high[a]) << 6;
+      real_terms[a][1] = 27'(shared_low[a]);
+      real_terms[a][2] = ~(27'(real_high[a]) << 6) & ~27'd63;
+      real_terms[a][3] = ~27'(real_low[a]);
+      real_terms[a][4] = 27'd193;
+      imag_terms[a][0] = real_terms[a][0];
+      imag_terms[a][1] = real_terms[a][1];
+      imag_terms[a][2] = ~(27'(imag_high[a]) << 6) & ~27'd63;
+      imag_terms[a][3] = ~27'(imag_low[a]);
+      imag_terms[a][4] = 27'd193;
+      product_real[a] = tree_sum_27(real_terms[a][0], real_terms[a][1], real_terms[a][2],
+                                    real_terms[a][3], real_terms[a][4]);
+      product_imag[a] = tree_sum_27(imag_terms[a][0], imag_terms[a][1], imag_terms[a][2],
+                                    imag_terms[a][3], imag_terms[a][4]);
     end
   end
 
@@ -211,12 +258,14 @@ module coarse_estimator (
   // Fold in the step still being written to the same sum
   // The sum read in this stage misses the update of the tone one ahead, so that
   // tone's step is added again here.
-  // The three terms are summed in one expression, so that synthesis reduces them with a carry-save
-  // stage ahead of a single adder instead of chaining two adders.
-  assign merged_step_real = 21'(rounded_real[0]) + 21'(rounded_real[1])
-                            + (rounded_chained ? 21'(update_tone_real) : 21'sd0);
-  assign merged_step_imag = 21'(rounded_imag[0]) + 21'(rounded_imag[1])
-                            + (rounded_chained ? 21'(update_tone_imag) : 21'sd0);
+  // An explicit carry-save stage leads to one adder, because synthesis shares the antenna sum
+  // above and chains a second adder behind it.
+  assign step_vectors_real = carry_save_21(21'(rounded_real[0]), 21'(rounded_real[1]),
+                                           rounded_chained ? 21'(update_tone_real) : 21'sd0);
+  assign step_vectors_imag = carry_save_21(21'(rounded_imag[0]), 21'(rounded_imag[1]),
+                                           rounded_chained ? 21'(update_tone_imag) : 21'sd0);
+  assign merged_step_real = step_vectors_real[20:0] + step_vectors_real[41:21];
+  assign merged_step_imag = step_vectors_imag[20:0] + step_vectors_imag[41:21];
 
   // Read the sums
   // The update and the fit engine never address the same bank, because the fit

@@ -35,8 +35,6 @@ module cordic (
   logic signed [20:0] x;
   logic signed [20:0] y;
   logic        [15:0] z;
-  logic         [3:0] first_shift;
-  logic         [3:0] second_shift;
   logic               y_negative;
   logic signed [20:0] shifted_x;
   logic signed [20:0] shifted_y;
@@ -44,15 +42,15 @@ module cordic (
   logic signed [20:0] second_y;
   logic signed [20:0] combined_x;
   logic signed [20:0] combined_y;
-  logic        [15:0] low_mask;
-  logic        [15:0] low_sum_x;
-  logic        [15:0] low_sum_y;
+  logic        [15:0] first_carry_x;
   logic               carry_x;
   logic               carry_y;
   logic signed [20:0] term_x;
   logic signed [20:0] term_y;
   logic signed [20:0] term_middle_x;
   logic signed [20:0] term_middle_y;
+  logic        [20:0] middle_carry;
+  logic        [20:0] middle_sum;
   logic               middle_negative;
   logic        [41:0] positive_x_vectors;
   logic        [41:0] negative_x_vectors;
@@ -62,7 +60,10 @@ module cordic (
   logic signed [20:0] positive_y;
   logic signed [20:0] negative_x;
   logic signed [20:0] negative_y;
-  logic        [15:0] middle_z;
+  logic        [15:0] pair_sum;
+  logic        [15:0] pair_difference;
+  logic        [15:0] positive_z;
+  logic        [15:0] negative_z;
   logic signed [20:0] next_x;
   logic signed [20:0] next_y;
   logic        [15:0] next_z;
@@ -121,15 +122,6 @@ module cordic (
                          (partial_carry[19:0] & fourth[19:0]), second_bit};
   endfunction
 
-  // Add the two vectors and the late carry by selection
-  function automatic logic [20:0] carry_select(input logic [41:0] vectors, input logic late_carry);
-    if (late_carry) begin
-      carry_select = vectors[20:0] + vectors[41:21] + 21'd1;
-    end else begin
-      carry_select = vectors[20:0] + vectors[41:21];
-    end
-  endfunction
-
   // Gate the rotation clock
   clock_gate rotation_gate (
     .clk         (clk),
@@ -149,7 +141,6 @@ module cordic (
       shift_select_y <= 8'd1;
       combine_select_x <= 8'd1;
       combine_select_y <= 8'd1;
-      low_mask <= 16'd1;
       done <= 1'b0;
     end else begin
       shift_pending <= start;
@@ -166,7 +157,6 @@ module cordic (
         shift_select_y <= {shift_select_y[6:0], shift_select_y[7]};
         combine_select_x <= {combine_select_x[6:0], combine_select_x[7]};
         combine_select_y <= {combine_select_y[6:0], combine_select_y[7]};
-        low_mask <= step_select[7] ? 16'd1 : {low_mask[13:0], 2'b11};
       end
     end
   end
@@ -204,13 +194,11 @@ module cordic (
   // The second micro-rotation needs the middle vector shifted right. A shifted sum equals the sum
   // of the shifted parts plus the carry out of their low bits, so both micro-rotations reduce to
   // one multi-operand sum per result, and the sign of the middle y only picks the candidate.
-  // The shifts and the low-bit mask are selected by registered one-hot and mask values that
-  // follow rotation_count, to keep its decoding out of the datapath. Each shifter has its own
-  // copy of the one-hot select, kept apart in synthesis, so that no select bit drives more than
-  // one 21-bit mux.
+  // The shifts are selected by registered one-hot values that follow rotation_count, to keep its
+  // decoding out of the datapath. Each shifter has its own copy of the one-hot select, kept apart
+  // in synthesis, so that no select bit drives more than one 21-bit mux. Every carry-propagate sum
+  // of x and y is a prefix_adder, whose tree synthesis keeps.
   always_comb begin
-    first_shift = {rotation_count, 1'b0};
-    second_shift = {rotation_count, 1'b1};
     y_negative = y[20];
     shifted_x = '0;
     shifted_y = '0;
@@ -225,21 +213,6 @@ module cordic (
     second_x = shifted_x >>> 1;
     second_y = shifted_y >>> 1;
 
-    // Take the carries out of the low bits
-    if (y_negative) begin
-      low_sum_x = (16'(x) & low_mask) + (~16'(shifted_y) & low_mask) + 16'd1;
-      low_sum_y = (16'(y) & low_mask) + (16'(shifted_x) & low_mask);
-    end else begin
-      low_sum_x = (16'(x) & low_mask) + (16'(shifted_y) & low_mask);
-      low_sum_y = (16'(y) & low_mask) + (~16'(shifted_x) & low_mask) + 16'd1;
-    end
-    carry_x = 1'b0;
-    carry_y = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      carry_x |= step_select[k] & low_sum_x[2 * k + 1];
-      carry_y |= step_select[k] & low_sum_y[2 * k + 1];
-    end
-
     // Negate terms by complement and offset
     if (y_negative) begin
       term_x = shifted_x;
@@ -252,35 +225,93 @@ module cordic (
       term_middle_x = combined_y;
       term_middle_y = ~combined_x;
     end
-    middle_negative = (y + term_x + (y_negative ? 21'sd0 : 21'sd1)) < 21'sd0;
 
     // Form candidates for either middle sign
-    // The low-bit carries arrive late, so each candidate is formed with and without them.
     positive_x_vectors = carry_save(x, term_y, second_y, term_middle_y, y_negative, 1'b0);
     negative_x_vectors = carry_save(x, term_y, ~second_y, ~term_middle_y, y_negative, 1'b1);
     positive_y_vectors = carry_save(y, term_x, ~second_x, ~term_middle_x, !y_negative, 1'b1);
     negative_y_vectors = carry_save(y, term_x, second_x, term_middle_x, !y_negative, 1'b0);
-    positive_x = carry_select(positive_x_vectors, carry_y);
-    negative_x = carry_select(negative_x_vectors, !carry_y);
-    positive_y = carry_select(positive_y_vectors, !carry_x);
-    negative_y = carry_select(negative_y_vectors, carry_x);
 
-    // Step the angle
-    if (y_negative) begin
-      middle_z = z - arctangent(first_shift);
-    end else begin
-      middle_z = z + arctangent(first_shift);
-    end
-    if (middle_negative) begin
-      next_x = negative_x;
-      next_y = negative_y;
-      next_z = middle_z - arctangent(second_shift);
-    end else begin
-      next_x = positive_x;
-      next_y = positive_y;
-      next_z = middle_z + arctangent(second_shift);
+    // Look up both angle steps of the pair
+    pair_sum = '0;
+    pair_difference = '0;
+    for (int k = 0; k < 8; k++) begin
+      pair_sum |= {16{step_select[k]}} & (arctangent(4'(2 * k)) + arctangent(4'(2 * k + 1)));
+      pair_difference |= {16{step_select[k]}} & (arctangent(4'(2 * k)) - arctangent(4'(2 * k + 1)));
     end
   end
+
+  // Add the first micro-rotation
+  // Only the sign of the middle y and the carries into the bits that the second shift drops are used.
+  prefix_adder #(.WIDTH(16)) first_adder_x (
+    .first    (16'(x)),
+    .second   (16'(term_y)),
+    .carry_in (y_negative),
+    .carry    (first_carry_x),
+    .sum      ()
+  );
+
+  prefix_adder #(.WIDTH(21)) middle_adder (
+    .first    (y),
+    .second   (term_x),
+    .carry_in (!y_negative),
+    .carry    (middle_carry),
+    .sum      (middle_sum)
+  );
+
+  assign middle_negative = middle_sum[20];
+
+  // Take the carries out of the low bits
+  always_comb begin
+    carry_x = 1'b0;
+    carry_y = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      carry_x |= step_select[k] & first_carry_x[2 * k + 1];
+      carry_y |= step_select[k] & middle_carry[2 * k + 1];
+    end
+  end
+
+  // Add the candidates with the late carries
+  prefix_adder #(.WIDTH(21)) positive_adder_x (
+    .first    (positive_x_vectors[20:0]),
+    .second   (positive_x_vectors[41:21]),
+    .carry_in (carry_y),
+    .carry    (),
+    .sum      (positive_x)
+  );
+
+  prefix_adder #(.WIDTH(21)) negative_adder_x (
+    .first    (negative_x_vectors[20:0]),
+    .second   (negative_x_vectors[41:21]),
+    .carry_in (!carry_y),
+    .carry    (),
+    .sum      (negative_x)
+  );
+
+  prefix_adder #(.WIDTH(21)) positive_adder_y (
+    .first    (positive_y_vectors[20:0]),
+    .second   (positive_y_vectors[41:21]),
+    .carry_in (!carry_x),
+    .carry    (),
+    .sum      (positive_y)
+  );
+
+  prefix_adder #(.WIDTH(21)) negative_adder_y (
+    .first    (negative_y_vectors[20:0]),
+    .second   (negative_y_vectors[41:21]),
+    .carry_in (carry_x),
+    .carry    (),
+    .sum      (negative_y)
+  );
+
+  // Step the angle for either middle sign
+  assign positive_z = y_negative ? z - pair_difference : z + pair_sum;
+  assign negative_z = y_negative ? z - pair_sum : z + pair_difference;
+
+  // Pick the candidates by the middle sign
+  assign next_x = ({21{middle_negative}} & negative_x) | ({21{!middle_negative}} & positive_x);
+  assign next_y = ({21{middle_negative}} & negative_y) | ({21{!middle_negative}} & positive_y);
+  assign next_z = ({16{middle_negative}} & negative_z) | ({16{!middle_negative}} & positive_z);
 
   // Load and rotate the vector
   always_ff @(posedge gated_clock) begin

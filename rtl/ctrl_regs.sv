@@ -87,8 +87,7 @@ module ctrl_regs (
   logic [31:0] misc_word [MISC_WORDS];
   logic [USERS-1:0] alloc_select;
   logic [USERS:0] bound_select [2];
-  logic [USERS-1:0] result_select;
-  logic        result_bank_select;
+  logic [USERS-1:0] result_select [2];
   logic        result_upper;
   logic [63:0] result_value;
   logic [31:0] read_value;
@@ -413,13 +412,13 @@ module ctrl_regs (
       misc_select[i] <= (word == 10'(i));
     for (int u = 0; u < USERS; u++) begin
       alloc_select[u] <= (word == 10'(16 + u));
-      result_select[u] <= (word[9:7] == 3'b001) & (word[5:1] == 5'(u));
+      result_select[0][u] <= (word[9:6] == 4'b0010) & (word[5:1] == 5'(u));
+      result_select[1][u] <= (word[9:6] == 4'b0011) & (word[5:1] == 5'(u));
     end
     for (int i = 0; i <= USERS; i++) begin
       bound_select[0][i] <= (word[9:5] == 5'b00010) & (word[4:0] == 5'(i));
       bound_select[1][i] <= (word[9:5] == 5'b00011) & (word[4:0] == 5'(i));
     end
-    result_bank_select <= word[6];
     result_upper <= word[0];
   end
 
@@ -431,11 +430,12 @@ module ctrl_regs (
   assign misc_word[5] = {19'b0, num_users, 7'b0, alloc_valid};
 
   // Pick the result entry before its half, to keep the half select off the wide mux
+  // Each entry has its own select with the bank decoded in, so that no select bit loads both tables.
   always_comb begin
     result_value = '0;
     for (int b = 0; b < 2; b++) begin
       for (int u = 0; u < USERS; u++) begin
-        if (result_select[u] && result_bank_select == 1'(b))
+        if (result_select[b][u])
           result_value |= result_table[b][u];
       end
     end

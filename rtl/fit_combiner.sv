@@ -69,6 +69,10 @@ module fit_combiner #(
   logic signed      [39:0] residual_q;
   logic signed      [39:0] total_i;
   logic signed      [39:0] total_q;
+  logic                    clear_cfo_i;
+  logic                    clear_cfo_q;
+  logic                    clear_timing_i;
+  logic                    clear_timing_q;
 
   // Take the segments in order, one lane after the other
   assign available = ready | lane_done;
@@ -196,18 +200,44 @@ module fit_combiner #(
   assign total_i = residual_i + 40'(shared_product) - 40'(real_product);
   assign total_q = residual_q + 40'(shared_product) + 40'(imag_product);
 
+  // Clear the residuals a cycle after the pass starts
+  // pass_start comes late from the scheduler's FIFO check, so each residual takes its own
+  // registered copy, kept apart in synthesis. The first product of a pass arrives three cycles
+  // later, and a pass without segments starts its CORDIC angle a cycle after the clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_cfo_i <= 1'b0;
+      clear_cfo_q <= 1'b0;
+      clear_timing_i <= 1'b0;
+      clear_timing_q <= 1'b0;
+    end else begin
+      clear_cfo_i <= pass_start;
+      clear_cfo_q <= pass_start;
+      clear_timing_i <= pass_start;
+      clear_timing_q <= pass_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (clear_cfo_i) begin
       cfo_sum_i <= '0;
+    end else if (product_valid && !product_timing) begin
+      cfo_sum_i <= total_i;
+    end
+    if (clear_cfo_q) begin
       cfo_sum_q <= '0;
+    end else if (product_valid && !product_timing) begin
+      cfo_sum_q <= total_q;
+    end
+    if (clear_timing_i) begin
       timing_sum_i <= '0;
-      timing_sum_q <= '0;
     end else if (product_valid && product_timing) begin
       timing_sum_i <= total_i;
+    end
+    if (clear_timing_q) begin
+      timing_sum_q <= '0;
+    end else if (product_valid && product_timing) begin
       timing_sum_q <= total_q;
-    end else if (product_valid) begin
-      cfo_sum_i <= total_i;
-      cfo_sum_q <= total_q;
     end
   end
 

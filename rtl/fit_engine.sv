@@ -34,6 +34,7 @@ module fit_engine #(
 
   logic               [LANES-1:0] frame_slot;
   logic               [LANES-1:0] segment_load;
+  logic               [LANES-1:0] issue_window;
   logic                     [7:0] segment_word;
   logic                    [15:0] segment_phase;
   logic signed              [9:0] segment_tone;
@@ -88,6 +89,7 @@ module fit_engine #(
     .result_data      (result_data),
     .frame_slot       (frame_slot),
     .segment_load     (segment_load),
+    .issue_window     (issue_window),
     .segment_word     (segment_word),
     .segment_phase    (segment_phase),
     .segment_tone     (segment_tone),
@@ -113,21 +115,27 @@ module fit_engine #(
   for (genvar k = 0; k < LANES; k++) begin : lanes
     logic        [7:0] sine_index0;
     logic        [7:0] sine_index1;
-    logic signed [9:0] cos0;
-    logic signed [9:0] sin0;
-    logic signed [9:0] cos1;
-    logic signed [9:0] sin1;
+    logic signed  [9:0] cos0;
+    logic signed [10:0] negative_sum0;
+    logic signed [10:0] difference0;
+    logic signed  [9:0] cos1;
+    logic signed [10:0] negative_sum1;
+    logic signed [10:0] difference1;
 
     sine_table symbol0_table (
-      .index     (sine_index0),
-      .cos_value (cos0),
-      .sin_value (sin0)
+      .index              (sine_index0),
+      .cos_value          (cos0),
+      .sin_value          (),
+      .negative_sum_value (negative_sum0),
+      .difference_value   (difference0)
     );
 
     sine_table symbol1_table (
-      .index     (sine_index1),
-      .cos_value (cos1),
-      .sin_value (sin1)
+      .index              (sine_index1),
+      .cos_value          (cos1),
+      .sin_value          (),
+      .negative_sum_value (negative_sum1),
+      .difference_value   (difference1)
     );
 
     fit_lane lane (
@@ -136,6 +144,7 @@ module fit_engine #(
       .scan_en       (scan_en),
       .frame_slot    (frame_slot[k]),
       .segment_load  (segment_load[k]),
+      .issue_window  (issue_window[k]),
       .segment_word  (segment_word),
       .segment_phase (segment_phase),
       .segment_tone  (segment_tone),
@@ -149,9 +158,11 @@ module fit_engine #(
       .sine_index0   (sine_index0),
       .sine_index1   (sine_index1),
       .cos0          (cos0),
-      .sin0          (sin0),
+      .negative_sum0 (negative_sum0),
+      .difference0   (difference0),
       .cos1          (cos1),
-      .sin1          (sin1),
+      .negative_sum1 (negative_sum1),
+      .difference1   (difference1),
       .segment_done  (lane_done[k]),
       .segment_sums  (lane_sums[k])
     );

@@ -6,6 +6,7 @@ module fit_lane (
   input  logic               scan_en,
   input  logic               frame_slot,
   input  logic               segment_load,
+  input  logic               issue_window,
   input  logic         [7:0] segment_word,
   input  logic        [15:0] segment_phase,
   input  logic signed  [9:0] segment_tone,
@@ -19,9 +20,11 @@ module fit_lane (
   output logic         [7:0] sine_index0,
   output logic         [7:0] sine_index1,
   input  logic signed  [9:0] cos0,
-  input  logic signed  [9:0] sin0,
+  input  logic signed [10:0] negative_sum0,
+  input  logic signed [10:0] difference0,
   input  logic signed  [9:0] cos1,
-  input  logic signed  [9:0] sin1,
+  input  logic signed [10:0] negative_sum1,
+  input  logic signed [10:0] difference1,
   output logic               segment_done,
   output logic  [3:0] [27:0] segment_sums
 );
@@ -103,9 +106,11 @@ module fit_lane (
   logic signed       [16:0] rounded_q [2][2];
 
   // Gate the lane clock
+  // The issue window stands in for the late segment load. The extra edges it opens in another
+  // lane's load cycles only reload stages whose valid flags are clear.
   clock_gate lane_gate (
     .clk         (clk),
-    .enable      (segment_load | active | address_stage | capture_stage | phase_valid | index_valid |
+    .enable      (issue_window | active | address_stage | capture_stage | phase_valid | index_valid |
                   rotate_valid | multiply_valid | derotate_valid | finish_pending),
     .test_enable (scan_en),
     .gclk        (gated_clock)
@@ -234,7 +239,8 @@ module fit_lane (
     index_end <= phase_end;
   end
 
-  // Prepare the phasor terms
+  // Register the phasor terms
+  // The table holds the sum and difference terms, so that no adder follows its lookup.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate_valid <= 1'b0;
@@ -245,11 +251,11 @@ module fit_lane (
 
   always_ff @(posedge gated_clock) begin
     rotation_cos[0] <= cos0;
-    rotation_negative_sum[0] <= -11'(sin0) - 11'(cos0);
-    rotation_difference[0] <= 11'(cos0) - 11'(sin0);
+    rotation_negative_sum[0] <= negative_sum0;
+    rotation_difference[0] <= difference0;
     rotation_cos[1] <= cos1;
-    rotation_negative_sum[1] <= -11'(sin1) - 11'(cos1);
-    rotation_difference[1] <= 11'(cos1) - 11'(sin1);
+    rotation_negative_sum[1] <= negative_sum1;
+    rotation_difference[1] <= difference1;
     rotate_sample <= index_sample;
     rotate_use <= index_use;
     rotate_clear <= index_clear;

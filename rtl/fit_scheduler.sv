@@ -24,6 +24,7 @@ module fit_scheduler #(
   output logic        [63:0] result_data,
   output logic   [LANES-1:0] frame_slot,
   output logic   [LANES-1:0] segment_load,
+  output logic   [LANES-1:0] issue_window,
   output logic         [7:0] segment_word,
   output logic        [15:0] segment_phase,
   output logic signed  [9:0] segment_tone,
@@ -68,7 +69,7 @@ module fit_scheduler #(
     PREPARE_READY
   } prepare_state_t;
 
-  logic               [1:0] slot;
+  logic               [3:0] slot_ring;
   logic               [1:0] queue_valid;
   logic               [1:0] queue_bank;
   logic                     push;
@@ -130,26 +131,25 @@ module fit_scheduler #(
   logic                     walk_even;
   logic signed        [9:0] plain_tone;
   logic                     crossing;
+  logic signed        [9:0] next_walk_tone;
+  logic                     walk_crossing;
   logic              [15:0] phase_step;
 
   // Count the frame slots
   // The slots restart with every pass, which is safe because the lanes are idle then. Lane k
   // loads its segment in slot 4 - LANES + k and makes its first read LANES cycles later.
+  // The slot is kept one-hot, so that each lane's read request comes straight from a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= '0;
+      slot_ring <= 4'b0001;
     end else if (pass_start) begin
-      slot <= FIRST_SLOT;
+      slot_ring <= 4'b0001 << FIRST_SLOT;
     end else begin
-      slot <= slot + 2'd1;
+      slot_ring <= {slot_ring[2:0], slot_ring[3]};
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      frame_slot[k] = (slot == 2'(k));
-    end
-  end
+  assign frame_slot = slot_ring[LANES-1:0];
 
   // Queue banks in the order their responses ended
   // A response without users is never queued, because its bank is freed at once and may be bound again.
@@ -484,11 +484,21 @@ module fit_scheduler #(
     endcase
   end
 
+  // Find whether a segment spans the DC tones
+  function automatic logic spans_dc(input logic gap, input logic signed [9:0] tone, input logic even);
+    logic signed [9:0] last_tone;
+    last_tone = tone + (even ? 10'sd12 : 10'sd14);
+    spans_dc = gap && (tone < -10'sd2) && (last_tone > -10'sd3);
+  endfunction
+
   // Walk the segments of a pass
+  // The DC crossing of the next segment is found when its first tone is loaded, to keep the tone
+  // comparison out of the phase sum.
   assign walk_finished = (walk_segment == segments);
   assign walk_even = !walk_segment[0];
   assign plain_tone = walk_tone + (walk_even ? 10'sd12 : 10'sd14);
-  assign crossing = dc_gap && (walk_tone < -10'sd2) && (plain_tone > -10'sd3);
+  assign crossing = walk_crossing;
+  assign next_walk_tone = crossing ? plain_tone + 10'sd5 : plain_tone;
 
   // Step over the five DC tones of the 484-tone RU with the phase
   always_comb begin
@@ -504,20 +514,40 @@ module fit_scheduler #(
     end
   end
 
+  // Open the lane clocks for the whole issue state
+  // Each lane takes its own registered copy, kept apart in synthesis, because the load decode
+  // arrives too late for a clock gate's enable. It is set exactly while the state is ISSUE.
+  for (genvar k = 0; k < LANES; k++) begin : lane_window
+    logic issue_window_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_window_copy <= 1'b0;
+      end else begin
+        issue_window_copy <= pass_start || ((state == ISSUE) && !walk_finished);
+      end
+    end
+
+    assign issue_window[k] = issue_window_copy;
+  end
+
   always_ff @(posedge clk) begin
     if (user_start) begin
       walk_phase <= product;
       walk_tone <= next_first_tone;
+      walk_crossing <= spans_dc(next_gap, next_first_tone, 1'b1);
       walk_word <= next_base;
       walk_segment <= '0;
     end else if (second_start) begin
       walk_phase <= product;
       walk_tone <= first_tone;
+      walk_crossing <= spans_dc(dc_gap, first_tone, 1'b1);
       walk_word <= base;
       walk_segment <= '0;
     end else if (|segment_load) begin
       walk_phase <= walk_phase + phase_step;
-      walk_tone <= crossing ? plain_tone + 10'sd5 : plain_tone;
+      walk_tone <= next_walk_tone;
+      walk_crossing <= spans_dc(dc_gap, next_walk_tone, !walk_even);
       walk_word <= walk_word + (walk_even ? 8'd6 : 8'd7);
       walk_segment <= walk_segment + 6'd1;
     end

@@ -652,13 +652,17 @@ module tone_ingress (
   sine_table calibration_0 (
     .index({reference_entry[8:2], 1'b0}),
     .cos_value(cosine[0]),
-    .sin_value(sine[0])
+    .sin_value(sine[0]),
+    .negative_sum_value(),
+    .difference_value()
   );
 
   sine_table calibration_1 (
     .index({reference_entry[15:9], 1'b0}),
     .cos_value(cosine[1]),
-    .sin_value(sine[1])
+    .sin_value(sine[1]),
+    .negative_sum_value(),
+    .difference_value()
   );
 
   // Remove the LTF sign and P code, then null
