@@ -9,7 +9,7 @@ BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_splash -no_init -thr
 cts: $(BUILD_DIR)/cts/ulsync.odb
 
 $(STAMPS)/cts.sha256: FORCE | $(BUILD_DIR)/place/ulsync.odb
-	$(call hash_inputs,flow/cts.tcl flow/clock_taps.tcl $(STAGE_INPUTS) $(BUILD_DIR)/place/ulsync.odb,THREADS=$(BACKEND_THREADS))
+	$(call hash_inputs,flow/cts.tcl flow/clock_taps.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/place/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/cts/ulsync.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(@D)
@@ -19,7 +19,7 @@ $(BUILD_DIR)/cts/ulsync.odb: $(STAMPS)/cts.sha256
 grt: $(BUILD_DIR)/grt/ulsync.odb
 
 $(STAMPS)/grt.sha256: FORCE | $(BUILD_DIR)/cts/ulsync.odb
-	$(call hash_inputs,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
+	$(call hash_inputs,flow/global_route.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/grt/ulsync.odb: $(STAMPS)/grt.sha256
 	@mkdir -p $(@D)
@@ -41,7 +41,7 @@ $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 eco: $(BUILD_DIR)/eco/ulsync.odb
 
 $(STAMPS)/eco.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
-	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
+	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
 		$(PLATFORM_DIR)/rcx_patterns.rules,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco/ulsync.odb: $(STAMPS)/eco.sha256

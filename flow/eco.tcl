@@ -1,6 +1,7 @@
 # ULSYNC repairs on the extracted routes
 
 source $::env(FLOW_DIR)/session.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 source $::env(FLOW_DIR)/clock_taps.tcl
 set build $::env(BUILD_DIR)
 set eco $build/eco
@@ -203,16 +204,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 puts "eco: setup repaired again after [elapsed] s"
 
 # Repair hold at both corners with the delay cells of the hold list
-set held_back {}
-foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
-    set name [get_name $cell]
-    if {$name ni $hold_cells && $name ni $held_back} {
-        lappend held_back $name
-    }
-}
-set_dont_use $held_back
-repair_timing -hold -hold_margin 0.03
-unset_dont_use $held_back
+repair_hold 0.03
 puts "eco: hold repaired after [elapsed] s"
 report_worst_slack -max
 report_tns -max

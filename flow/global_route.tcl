@@ -1,6 +1,7 @@
 # ULSYNC global routing
 
 source $::env(FLOW_DIR)/session.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/cts/ulsync.odb
@@ -58,17 +59,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 puts "grt: setup repaired after [elapsed] s"
 
 # Repair hold at both corners with the delay cells of the hold list
-# Every other buffer is held back for this step only, so that the repair draws on the hold list.
-set held_back {}
-foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
-    set name [get_name $cell]
-    if {$name ni $hold_cells && $name ni $held_back} {
-        lappend held_back $name
-    }
-}
-set_dont_use $held_back
-repair_timing -hold -hold_margin 0.08
-unset_dont_use $held_back
+repair_hold 0.08
 puts "grt: hold repaired after [elapsed] s"
 
 # Legalize and route the repairs
