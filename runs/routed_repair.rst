@@ -49,6 +49,12 @@ corner parasitics do, and then:
 The tree stage now sources the same tap-arrival procedures
 (``flow/clock_taps.tcl``). Trial C5 reran the tree stage with it on run p12: the
 database is byte-identical to run c4's, so the later stages kept their results.
+Trial C6 did the same once the balancing buffer became a shared procedure, with
+the same checksum. Hold repair with the hold list became one procedure for the
+tree, global-route and repair stages (``flow/hold_repair.tcl``); trial G7 reran
+the global-route stage with it on run c4 and reported every figure of run g3
+again (274 setup and 977 hold buffers, the same jumpers and diodes, WNS -0.89 ns,
+TNS -35.41 ns, hold -0.11 ns), though its database is not byte-identical.
 
 Trials and run e4
 -----------------
@@ -137,10 +143,10 @@ the global routes, where the detour already shows), keep the trunk's wires out
 of the repair stage's rerouting, and time the repairs on global-route estimates
 of the changed nets, then extract and check again before the views are written.
 
-RTL trial for setup
--------------------
+RTL changes for setup
+---------------------
 
-Run p13 placed a trial RTL change (not in the RTL) in a separate checkout at four
+Run p13 placed a first set of RTL changes in a separate checkout at four
 threads: carry-save stages ahead of one adder in the coarse estimator's step and
 rounding sums, registered copies of the combiner's clears and of the lanes'
 clock-gate window, one select per result-table entry, the derotation terms
@@ -151,6 +157,22 @@ clock activity). Synthesis gave 146,755 cells (142,774 before), starting
 utilization 52.16%. Placed WNS -0.56 ns, TNS -2.74 ns (p12: -0.45 ns, -2.60 ns):
 every group it changed has positive placed slack, and the ten worst paths are all
 in the CORDIC's double micro-rotation, which it did not change.
+
+Run p14 added parallel prefix adders (Han-Carlson, ``rtl/prefix_adder.sv``) for
+every carry-propagate sum of the CORDIC's rotation, with every second level kept
+in synthesis. Synthesized alone with the flow's script, the CORDIC's worst
+arrival fell from 5.83 ns to 3.85 ns; the adders rewritten without the kept
+levels gave 5.27 ns, because area recovery folds an unkept tree back into a
+ripple carry. Placed WNS +0.26 ns, TNS 0.00 ns; the worst paths are
+``ingress.rx_bank`` to ``ingress.offset_base`` and the coarse update to the bank
+sums, all near the placement's 0.25 ns repair margin. Bench bit-exact at 2,537
+cycles, mutants 30 of 30 and 17 of 20, 146,991 cells, utilization 52.08%. The
+four-state check failed on p13's coarse estimator (Icarus refuses a function with
+an unpacked-array port); the function now takes five ports and the check passes.
+Both changes are in the RTL at commit cb96c56. Run p15 is their placement in a
+clean checkout by the test command: WNS +0.23 ns, TNS 0.00 ns, 146,512 cells,
+11,318 flip-flops, starting utilization 52.01% (the five-port function
+synthesizes slightly apart from p14's).
 
 Not run
 -------

@@ -292,9 +292,27 @@ global route. Hold is at the fast corner.
      -
      -
      - 146,755 cells; starting utilization 52.16%
+   * - p14
+     - cb96c56 (trial files)
+     - placement with the CORDIC's prefix adders as well, separate checkout
+     - +0.26
+     - 0.00
+     -
+     -
+     -
+     - 146,991 cells; starting utilization 52.08%
+   * - p15
+     - cb96c56
+     - placement by the test command in a clean checkout
+     - +0.23
+     - 0.00
+     -
+     -
+     -
+     - 146,512 cells, 11,318 flip-flops; starting utilization 52.01%; 991 s with synthesis
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
 f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
-``routed_repair.rst`` (C5, E1, E2, e4, f4 and p13).
+``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15).

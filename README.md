@@ -8,8 +8,12 @@ one flat block, `ulsync`, on IHP SG13G2, clocked at 133 MHz (`clk_core`), with a
 AHB-Lite register port on a 100 MHz fabric clock (`clk_fab`), eight 256x48 LTF
 buffers and one 256x32 reference store.
 
-The block is **not signed off**. The RTL is frozen (commit 04b6c82) with the
-outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script. The third pass
+The block is **not signed off**. The RTL was frozen at commit 04b6c82 with the
+outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed once
+since, at commit cb96c56, for the setup misses of the third pass (specification,
+section Changes after the freeze). The changed RTL has been placed (runs p14 and
+p15) but not yet routed, so the layout figures below are those of the frozen
+RTL. The third pass
 (`runs/third_pass.rst`) rebuilt the block
 from a clean checkout to the GDS in 2 h 48 min of stages and ran the own checks
 and the whole sign-off run on it in both modes at every corner (runs p12 to f3).
@@ -32,17 +36,17 @@ in the chain to the final views and run f3 stays the state of record.
 | Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run --only bench`, `test=workload` |
 | Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass, about 45 s with the build | same |
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two survivors that no port shows, see below) | `signoff run --only mutants` |
-| Starting utilization | 52% | 51.88% (die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p8 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | not met: -0.45 ns, TNS -2.60 ns with small memories mapped in synthesis (-0.28 ns before, run p8) | `make ci`, run p11 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 on RTL cb96c56 (three survivors, see below) | `signoff run --only mutants` |
+| Starting utilization | 52% | 52.01% on RTL cb96c56 (51.88% on the frozen RTL, run p8; die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p15 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.23 ns, TNS 0.00 ns on RTL cb96c56 (-0.45 ns on the frozen RTL, run p11) | `make ci`, run p15 |
 | Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.924 ns, 0.715 ns extracted (2.248 ns, 0.279 ns on the tree's own estimate in run c1) | `make clock-report`, run f3 |
 | Setup and hold, both modes, 5% OCV | no violation | not met: `func` setup -1.518 ns (slow), hold -0.044 ns (fast); `shift` hold -0.044 ns (fast) | whole `signoff` run on f3 |
 | Static IR drop | 3% per rail | 0.080% (VSS), 0.062% (VDD), with ideal supplies on the TopMetal1 pins | whole `signoff` run on f3 |
 | Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met on Metal2: -13.8%; Metal3 +0.1%, Metal4 -9.0%, Metal5 +2.8%, TopMetal1 -6.6% with the fitted layer RC | `make check-wire-cap`, run f3 |
 | Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 570 ps worst, 217 ps at the 95th percentile | `make check-slack`, run f3 |
-| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 142,774 cells, 11,301 flip-flops (69,681 logic cells of 143,210 in run p8) | `make synth`, run p10 |
+| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 146,512 cells, 11,318 flip-flops on RTL cb96c56 (142,774 and 11,301 on the frozen RTL, run p10) | `make synth`, run p15 |
 
-Figures come from RTL commit 04b6c82. Each names its run, and the records in
+Figures come from RTL commit 04b6c82 unless they name cb96c56. Each names its run, and the records in
 `runs/` say which flow made it. The cell count is more than twice the
 plan's estimate. The result tables, allocation tables and coarse sums that the
 architecture keeps in flip-flops (11,301 scan registers), and 29 real multipliers
@@ -86,9 +90,11 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   trial RTL change to the CORDIC and the step sum gained 0.7 ns at placement but
   nothing at global route, where other paths took over, so it is not in the RTL.
   A second trial (run p13), with carry-save sums in the coarse estimator and
-  copies of late control registers, leaves only the CORDIC's double
-  micro-rotation negative at placement (-0.56 ns), bit-exact at 2,537 cycles; it
-  is not in the RTL either.
+  copies of late control registers, left only the CORDIC's double
+  micro-rotation negative at placement (-0.56 ns). With parallel prefix adders
+  in the CORDIC as well placement reads +0.26 ns (run p14), bit-exact at 2,537
+  cycles, and these changes are now in the RTL (cb96c56; +0.23 ns in run p15). Whether they hold after
+  the tree, routing and extraction is not measured yet.
 - The taps are balanced on placement estimates, and the routed trunk does not
   follow them. On the extracted routes the slow corner's insertion delay is
   2.924 ns and skew 0.715 ns (limits 2.7 and 0.6), and one clock pin has 220 ps
@@ -117,11 +123,14 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   over 10,000 cells; density is not checked.
 - The second fit pass gives no measurable gain over the first with 13-tone
   segments (reference model channel study, row 17 of the design review).
-- Two mutants survive: `coarse.rounded_valid` without its reset and the fit
-  scheduler's `prepare_trigger` stuck at 1. Neither changes any port: the first
-  only matters for a reset pulse between two clock edges in scan mode, after
-  which the bank's sums are cleared at the next bind, and the second only
-  reloads the coarse-sum read address while it is already idle.
+- Three mutants survive: `coarse.rounded_valid` without its reset, the fit
+  scheduler's `prepare_trigger` stuck at 1, and, since RTL cb96c56, a fit lane's
+  clock-gate enable stuck at 1. None changes any port: the first only matters
+  for a reset pulse between two clock edges in scan mode, after which the bank's
+  sums are cleared at the next bind, the second only reloads the coarse-sum read
+  address while it is already idle, and the third only lets the lane's clock run
+  while its stages hold no valid data. The bench has no check of clock activity
+  that would catch the third yet.
 
 ## Contents
 
