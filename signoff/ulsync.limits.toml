@@ -69,3 +69,8 @@ input_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_completion_cycles"
 max = 3000
+
+# Outline fixed at RTL freeze: 2,736.72 x 1,368.36 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3744819
