@@ -19,7 +19,7 @@ $(BUILD_DIR)/cts/ulsync.odb: $(STAMPS)/cts.sha256
 grt: $(BUILD_DIR)/grt/ulsync.odb
 
 $(STAMPS)/grt.sha256: FORCE | $(BUILD_DIR)/cts/ulsync.odb
-	$(call hash_inputs,flow/global_route.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
+	$(call hash_inputs,flow/global_route.tcl flow/hold_repair.tcl flow/clock_taps.tcl $(STAGE_INPUTS) $(BUILD_DIR)/cts/ulsync.odb,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/grt/ulsync.odb: $(STAMPS)/grt.sha256
 	@mkdir -p $(@D)

@@ -33,7 +33,7 @@ if {[info exists ::env(SLACK_STAGE)]} {
         }
         cts {
             set channel [open $flow/cts.tcl]
-            set clock_rc [regexp -all -inline -line {^\s*set_wire_rc\s+-clock\s.*$} [read $channel]]
+            set clock_rc [regexp -all -inline -line {^\s*set_scaled_wire_rc\s+-clock\s.*$} [read $channel]]
             close $channel
             foreach command $clock_rc {
                 eval $command
@@ -52,8 +52,10 @@ if {[info exists ::env(SLACK_STAGE)]} {
                 write_spef $spef
                 puts "$stage: extracted $spef"
             }
-            read_spef -corner slow $spef
-            puts "$stage: read $spef"
+            source $flow/spef_scale.tcl
+            write_scaled_spef $spef $out/signoff_slow.spef [dict get $wire_scale slow]
+            read_spef -corner slow $out/signoff_slow.spef
+            puts "$stage: read $spef with the slow corner's wire scale"
 
             # Count the routed nets that the SPEF left without parasitics
             set scene [sta::cmd_scene]

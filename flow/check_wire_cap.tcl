@@ -116,7 +116,7 @@ while {[gets $channel line] >= 0} {
     set row [string range $line 5 end]
     set values [lrange $row end-[expr {[llength $columns] - 1}] end]
     set name [string range $row 0 [expr {[string first " " $row] - 1}]]
-    set lengths [dict create]
+    set lengths [dict create vias [lindex $row end-[llength $columns]]]
     foreach column $columns value $values {
         dict set lengths [string map {_wl {}} $column] $value
     }
@@ -149,28 +149,77 @@ set spef_names [dict create]
 foreach {all index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)$} $text] {
     dict set spef_names *$index $name
 }
+if {![regexp -line {^\*R_UNIT\s+(\S+)\s+(\S+)} $text -> scale unit]} {
+    give_up "$spef has no *R_UNIT line"
+}
+set to_ohm [expr {$scale * [dict get {OHM 1.0 KOHM 1e3 MOHM 1e6} [string toupper $unit]]}]
 set spef_capacitance [dict create]
-foreach {all name total} [regexp -all -inline -line {^\*D_NET\s+(\S+)\s+(\S+)} $text] {
-    if {[dict exists $spef_names $name]} {
-        set name [dict get $spef_names $name]
+set spef_resistance [dict create]
+set name ""
+set in_res 0
+foreach line [split $text "\n"] {
+    if {[string match {\*D_NET *} $line]} {
+        lassign $line -> name total
+        if {[dict exists $spef_names $name]} {
+            set name [dict get $spef_names $name]
+        }
+        set name [string map {\\ {}} $name]
+        dict set spef_capacitance $name [expr {$total * $to_femtofarad}]
+        dict set spef_resistance $name 0.0
+        set in_res 0
+    } elseif {[string match {\*RES*} $line]} {
+        set in_res 1
+    } elseif {[string match {\*END*} $line]} {
+        set in_res 0
+    } elseif {$in_res && [llength $line] == 4} {
+        dict set spef_resistance $name [expr {[dict get $spef_resistance $name] + [lindex $line 3] * $to_ohm}]
     }
-    dict set spef_capacitance [string map {\\ {}} $name] [expr {$total * $to_femtofarad}]
 }
 unset text
 puts "check_wire_cap: read [dict size $spef_capacitance] nets from $spef"
 
-# Fit a unit capacitance per layer to the extracted nets
-# Extraction gives each net one capacitance, ground and coupling together, with no split by
-# layer. The split comes from a least-squares fit of every net's extracted capacitance to its
-# routed length on each layer, and the fitted unit capacitance times the layer's routed length
-# is the layer's extracted capacitance.
+# Fit a unit capacitance and resistance per layer to the extracted nets
+# Extraction gives each net one capacitance, ground and coupling together, and resistors with no
+# layer. The split comes from a least-squares fit of every net's extracted capacitance, and of its
+# summed resistance, to its routed length on each layer. The fitted unit value times the layer's
+# routed length is the layer's extracted capacitance or resistance. The resistance fit has one
+# more term, a resistance per routed via.
+proc solve {name size} {
+    upvar $name normal
+    for {set column 0} {$column < $size} {incr column} {
+        set pivot $column
+        for {set row $column} {$row < $size} {incr row} {
+            if {abs($normal($row,$column)) > abs($normal($pivot,$column))} { set pivot $row }
+        }
+        if {$normal($pivot,$column) == 0.0} {
+            for {set j 0} {$j <= $size} {incr j} { set normal($column,$j) 0.0 }
+            set normal($column,$column) 1.0
+            continue
+        }
+        for {set j 0} {$j <= $size} {incr j} {
+            lassign [list $normal($column,$j) $normal($pivot,$j)] normal($pivot,$j) normal($column,$j)
+        }
+        for {set row 0} {$row < $size} {incr row} {
+            if {$row == $column} continue
+            set factor [expr {$normal($row,$column) / $normal($column,$column)}]
+            for {set j $column} {$j <= $size} {incr j} {
+                set normal($row,$j) [expr {$normal($row,$j) - $factor * $normal($column,$j)}]
+            }
+        }
+    }
+    return [lmap i [lsearch -all [lrepeat $size x] x] {expr {$normal($i,$size) / $normal($i,$i)}}]
+}
 set size [llength $fitted]
-for {set i 0} {$i < $size} {incr i} {
-    for {set j 0} {$j <= $size} {incr j} {
-        set normal($i,$j) 0.0
+set resistance_size [expr {$size + 1}]
+for {set i 0} {$i <= $resistance_size} {incr i} {
+    for {set j 0} {$j <= $resistance_size} {incr j} {
+        set normal_c($i,$j) 0.0
+        set normal_r($i,$j) 0.0
     }
 }
 set extracted_sum 0.0
+set extracted_resistance 0.0
+set via_count 0
 set unannotated 0
 set routed_length [dict create]
 foreach name $fitted {
@@ -194,53 +243,58 @@ foreach net $nets {
         continue
     }
     set capacitance [dict get $spef_capacitance $plain_name]
+    set resistance [dict get $spef_resistance $plain_name]
+    set vias [dict get [dict get $routed $name] vias]
     set extracted_sum [expr {$extracted_sum + $capacitance}]
-    for {set i 0} {$i < $size} {incr i} {
-        set length [lindex $lengths $i]
-        if {$length == 0.0} continue
-        for {set j 0} {$j < $size} {incr j} {
-            set normal($i,$j) [expr {$normal($i,$j) + $length * [lindex $lengths $j]}]
+    set extracted_resistance [expr {$extracted_resistance + $resistance}]
+    incr via_count $vias
+    set terms [concat $lengths $vias]
+    for {set i 0} {$i < $resistance_size} {incr i} {
+        set term [lindex $terms $i]
+        if {$term == 0.0} continue
+        for {set j 0} {$j < $resistance_size} {incr j} {
+            set product [expr {$term * [lindex $terms $j]}]
+            set normal_r($i,$j) [expr {$normal_r($i,$j) + $product}]
+            if {$i < $size && $j < $size} {
+                set normal_c($i,$j) [expr {$normal_c($i,$j) + $product}]
+            }
         }
-        set normal($i,$size) [expr {$normal($i,$size) + $length * $capacitance}]
+        set normal_r($i,$resistance_size) [expr {$normal_r($i,$resistance_size) + $term * $resistance}]
+        if {$i < $size} {
+            set normal_c($i,$size) [expr {$normal_c($i,$size) + $term * $capacitance}]
+        }
     }
 }
 verdict [expr {$unmatched == 0}] "$unmatched routed nets without routed lengths (limit 0)"
 verdict [expr {$unannotated == 0}] "$unannotated routed nets missing from the SPEF (limit 0)"
 
 # Solve the normal equations
-for {set column 0} {$column < $size} {incr column} {
-    set pivot $column
-    for {set row $column} {$row < $size} {incr row} {
-        if {abs($normal($row,$column)) > abs($normal($pivot,$column))} { set pivot $row }
-    }
-    if {$normal($pivot,$column) == 0.0} {
-        for {set j 0} {$j <= $size} {incr j} { set normal($column,$j) 0.0 }
-        set normal($column,$column) 1.0
-        continue
-    }
-    for {set j 0} {$j <= $size} {incr j} {
-        lassign [list $normal($column,$j) $normal($pivot,$j)] normal($pivot,$j) normal($column,$j)
-    }
-    for {set row 0} {$row < $size} {incr row} {
-        if {$row == $column} continue
-        set factor [expr {$normal($row,$column) / $normal($column,$column)}]
-        for {set j $column} {$j <= $size} {incr j} {
-            set normal($row,$j) [expr {$normal($row,$j) - $factor * $normal($column,$j)}]
-        }
-    }
-}
+set capacitance_fit [solve normal_c $size]
+set resistance_fit [solve normal_r $resistance_size]
+set via_resistance [lindex $resistance_fit end]
 set extraction_unit [dict create]
+set extraction_resistance [dict create]
 set fitted_sum 0.0
-for {set i 0} {$i < $size} {incr i} {
-    set layer [lindex $fitted $i]
-    dict set extraction_unit $layer [expr {$normal($i,$size) / $normal($i,$i) * 1e-15}]
-    set fitted_sum [expr {$fitted_sum + [dict get $extraction_unit $layer] * [dict get $routed_length $layer]}]
+set fitted_resistance [expr {$via_resistance * $via_count}]
+foreach layer $fitted unit_c $capacitance_fit unit_r [lrange $resistance_fit 0 end-1] {
+    dict set extraction_unit $layer [expr {$unit_c * 1e-15}]
+    dict set extraction_resistance $layer $unit_r
+    set fitted_sum [expr {$fitted_sum + $unit_c * 1e-15 * [dict get $routed_length $layer]}]
+    set fitted_resistance [expr {$fitted_resistance + $unit_r * [dict get $routed_length $layer]}]
 }
 set fit_error [expr {abs($fitted_sum * 1e15 - $extracted_sum) / max($extracted_sum, 1e-30)}]
 verdict [expr {$fit_error <= 0.02}] [format "fitted layers give %.1f pF against %.1f pF extracted (limit 2%%)" \
     [expr {$fitted_sum * 1e12}] [expr {$extracted_sum * 1e-3}]]
+set fit_error [expr {abs($fitted_resistance - $extracted_resistance) / max($extracted_resistance, 1e-30)}]
+verdict [expr {$fit_error <= 0.02}] [format "fitted layers and vias give %.1f kohm against %.1f kohm extracted (limit 2%%), %.2f ohm a via" \
+    [expr {$fitted_resistance * 1e-3}] [expr {$extracted_resistance * 1e-3}] $via_resistance]
 
 # Judge each layer
+# The estimate's unit capacitance at the slow corner carries the corner's wire scale, and the
+# extraction here is nominal, so the scale comes off before the comparison.
+foreach layer $judged {
+    dict set estimate_unit $layer [expr {[dict get $estimate_unit $layer] / [dict get $wire_scale slow]}]
+}
 puts [format "  %-10s %12s %12s %11s %11s %10s %10s %8s" layer "global um" "routed um" "est fF/um" "ext fF/um" "est pF" "ext pF" error]
 foreach layer $judged {
     set global [dict get $global_length $layer]
@@ -256,6 +310,26 @@ foreach layer $judged {
     verdict [expr {$positive && abs($error) <= $limit}] [format "%s estimate %.2f pF, extracted %.2f pF, error %+.1f%% (limit %g%%)" \
         $layer $estimate $extracted [expr {100 * $error}] [expr {100 * $limit}]]
 }
+
+# Report each layer's resistance and write the fitted values
+# Resistance is reported, not judged. The layer file is what flow/fit_layer_rc.py reads.
+set layer_file [open $out/layer_fit.csv w]
+puts $layer_file "layer,global_um,routed_um,extracted_ff_per_um,extracted_ohm_per_um"
+puts [format "  %-10s %11s %11s %12s %12s %8s" layer "est ohm/um" "ext ohm/um" "est kohm" "ext kohm" error]
+foreach layer $judged {
+    set global [dict get $global_length $layer]
+    set wire [dict get $routed_length $layer]
+    set estimate_ohm [expr {[est::layer_resistance [$tech findLayer $layer] $scene] * 1e-6}]
+    set extraction_ohm [dict get $extraction_resistance $layer]
+    set estimate [expr {$global * $estimate_ohm * 1e-3}]
+    set extracted [expr {$wire * $extraction_ohm * 1e-3}]
+    set error [expr {$extracted > 0.0 ? ($estimate - $extracted) / $extracted : 0.0}]
+    puts [format "  %-10s %11.5f %11.5f %12.1f %12.1f %+7.1f%%" $layer $estimate_ohm $extraction_ohm $estimate $extracted [expr {100 * $error}]]
+    puts $layer_file [format "%s,%.0f,%.0f,%.6f,%.6f" $layer $global $wire [expr {[dict get $extraction_unit $layer] * 1e15}] $extraction_ohm]
+}
+puts $layer_file [format "via,0,%d,0,%.6f" $via_count $via_resistance]
+close $layer_file
+puts "check_wire_cap: wrote $out/layer_fit.csv"
 
 if {$misses} {
     puts "check_wire_cap: FAIL, $misses of $items items miss"

@@ -32,12 +32,19 @@ if {[[$block findNet clk_core] getWire] ne "NULL"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $spef
+    source $::env(FLOW_DIR)/spef_scale.tcl
     foreach corner $corners {
-        read_spef -corner $corner $spef
+        if {[dict exists $wire_scale $corner]} {
+            set corner_spef [file rootname $spef]_$corner.spef
+            write_scaled_spef $spef $corner_spef [dict get $wire_scale $corner]
+            read_spef -corner $corner $corner_spef
+        } else {
+            read_spef -corner $corner $spef
+        }
     }
-    set parasitics "extracted"
+    set parasitics "extracted, with sign-off's wire scale at each corner"
 } else {
-    set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.2e-4
+    set_scaled_wire_rc -clock 3.0e-4 1.2e-4
     estimate_parasitics -placement
     set parasitics "placement estimate with trunk wires"
 }

@@ -97,9 +97,77 @@ proc place_buffer {name x y} {
     [$inst findITerm X] connect $net
     return $inst
 }
+
+# Set each box's buffer at its centre, and move vertical branches off the macros
+# Macros block Metal4, the trunk's vertical layer, so a branch drawn across an SRAM was detoured
+# by the global router around the whole column of SRAMs (clock_trunk_2_2_net: 2,356 um routed
+# for 819 um, run f3). Where a branch from a buffer down to its two children crosses a macro, the
+# buffer and both children move sideways, within the parent's box, to the nearest line that
+# clears every macro by the margin. The taps are balanced afterwards anyway.
+set macro_margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+            [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
+    }
+}
+proc vertical_clear {x y1 y2} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y2 > $bottom && $y1 < $top} {
+            return 0
+        }
+    }
+    return 1
+}
+for {set level 0} {$level <= $levels} {incr level} {
+    set index 0
+    foreach box $boxes($level) {
+        lassign $box x1 y1 x2 y2
+        set position($level,$index) [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        incr index
+    }
+}
+set moved_branches 0
+for {set level 0} {$level < $levels} {incr level} {
+    set child_level [expr {$level + 1}]
+    for {set index 0} {$index < [llength $boxes($level)]} {incr index} {
+        lassign $position($child_level,[expr {2 * $index}]) x_low y_low
+        lassign $position($child_level,[expr {2 * $index + 1}]) x_high y_high
+        if {$x_low != $x_high} continue
+        set x [lindex $position($level,$index) 0]
+        set y1 [expr {min($y_low, $y_high)}]
+        set y2 [expr {max($y_low, $y_high)}]
+        if {[vertical_clear $x $y1 $y2]} continue
+        set parent_box [lindex $boxes([expr {max(0, $level - 1)}]) [expr {$level > 0 ? $index / 2 : 0}]]
+        lassign $parent_box left_limit - right_limit
+        set best ""
+        foreach box $macro_boxes {
+            foreach candidate [list [expr {[lindex $box 0] - 1}] [expr {[lindex $box 2] + 1}]] {
+                if {$candidate <= $left_limit || $candidate >= $right_limit} continue
+                if {![vertical_clear $candidate $y1 $y2]} continue
+                if {$best eq "" || abs($candidate - $x) < abs($best - $x)} {
+                    set best $candidate
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "cts: branch below box $level $index crosses a macro with no clear line beside it"
+            continue
+        }
+        foreach node [list $level,$index $child_level,[expr {2 * $index}] $child_level,[expr {2 * $index + 1}]] {
+            lset position($node) 0 $best
+        }
+        puts [format "cts: branch below box %d %d moved from x %.1f to %.1f um" $level $index \
+            [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$best / [$block getDbUnitsPerMicron]}]]
+        incr moved_branches
+    }
+}
+puts "cts: $moved_branches branches moved off the macros"
 proc centre {level index} {
-    lassign [lindex $::boxes($level) $index] x1 y1 x2 y2
-    return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    return $::position($level,$index)
 }
 proc build_trunk {prefix top_level top_index sinks {required {}}} {
     global levels node tap_nets trunk_nets taps
@@ -344,7 +412,7 @@ detailed_placement
 # The platform's clock wire is a thin lower-metal one, ten times too resistive for the trunk on
 # double-width Metal5 and TopMetal1, which sets the insertion delay. The leaf wires are short, so
 # their resistance matters little.
-set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.2e-4
+set_scaled_wire_rc -clock 3.0e-4 1.2e-4
 estimate_parasitics -placement
 
 # Read the constraints again on the built tree

@@ -56,71 +56,9 @@ global_route -start_incremental
 
 # Balance the taps on the extracted clock
 # The taps were balanced on placement estimates, and on the extracted routes of run f3 their mean
-# arrivals spread over 0.73 ns. Each tap now gets or loses balancing buffers until its registers'
-# mean arrival lies within half a buffer delay of the target. The target is the latest mean among
-# the taps that have no balancing buffer to lose.
-set tap_names {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clock(_gate_\d+)?_(macro_)?tap(_\d+)?$} [$inst getName]]} {
-        dict set tap_names [$inst getName] $inst
-    }
-}
-proc pads_after {tap} {
-    set pads {}
-    set net [[$tap findITerm X] getNet]
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} break
-        lappend pads $next
-        set net [[$next findITerm X] getNet]
-    }
-    return $pads
-}
-set means [tap_arrivals]
-set target 0.0
-dict for {name mean} $means {
-    if {[llength [pads_after [dict get $tap_names $name]]] == 0} {
-        set target [expr {max($target, $mean)}]
-    }
-}
-set pad_delay 130e-12
+# arrivals spread over 0.73 ns.
 set pad_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set pad_number 0
-while {[$block findInst clock_pad_eco_$pad_number] ne "NULL"} {
-    incr pad_number
-}
-set added 0
-set removed 0
-dict for {name mean} $means {
-    set tap [dict get $tap_names $name]
-    set change [expr {round(($target - $mean) / $pad_delay)}]
-    set pads [pads_after $tap]
-    # Take out the first buffers after the tap, joining the tap to the next one's input net
-    for {} {$change < 0 && [llength $pads]} {incr change} {
-        set pad [lindex $pads 0]
-        set pads [lrange $pads 1 end]
-        set link [[$tap findITerm X] getNet]
-        set next [[$pad findITerm X] getNet]
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $link
-        [$tap findITerm X] connect $next
-        incr removed
-    }
-    # Add buffers right after the tap
-    for {} {$change > 0} {incr change -1} {
-        pad_after $tap clock_pad_eco_$pad_number
-        incr pad_number
-        incr added
-    }
-}
-set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-puts [format "eco: tap means spread over %.3f ns, target %.3f ns, %d balancing buffers added, %d removed" \
-    [expr {$spread * 1e9}] [expr {$target * 1e9}] $added $removed]
+balance_taps eco
 set means [tap_arrivals]
 puts [format "eco: tap means %.3f to %.3f ns on estimates of the changed nets" \
     [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}]]

@@ -2,11 +2,12 @@
 
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/cts/ulsync.odb
 source $rc_script
-set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.2e-4
+set_scaled_wire_rc -clock 3.0e-4 1.2e-4
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/flow.sdc
@@ -37,13 +38,34 @@ puts "grt: global route done after [elapsed] s"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
+report_clock_latency -clocks clk_core
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Repair slew, capacitance and fanout
-repair_design
+# Balance the taps on the global routes
+# The tree stage balanced the taps on placement estimates with one wire RC for every clock net.
+# The global routes give each clock net its layers and its detours, so the taps are balanced again
+# on them, up to two rounds.
+set pad_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    lassign [balance_taps grt] added removed
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/grt/congestion_balance.rpt
+    estimate_parasitics -global_routing
+    if {$added + $removed == 0} break
+}
+set means [tap_arrivals]
+puts [format "grt: tap means %.3f to %.3f ns on the global routes" \
+    [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}]]
+report_clock_latency -clocks clk_core
+
+# Repair slew, capacitance and fanout, with margin for the extracted wire
+# Run f3 left 79 pins over the slew limit and 38 over the capacitance limit at sign-off after a
+# repair without margin here, on nets whose extracted wire exceeded the global-route estimate.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt

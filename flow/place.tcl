@@ -49,6 +49,7 @@ proc split_ties {master_name} {
     global block side half
     set master [[ord::get_db] findMaster $master_name]
     set made 0
+    set pin_ties 0
     foreach tie [$block getInsts] {
         if {[$tie getMaster] ne $master} continue
         set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -57,6 +58,29 @@ proc split_ties {master_name} {
         foreach pin [concat [$net getITerms] [$net getBTerms]] {
             if {[string match *dbITerm* $pin] && ![$pin isInputSignal]} continue
             set box [$pin getBBox]
+
+            # Give a macro pin its own tie cell right outside the macro's edge
+            # A tie shared along the chains' order ran a long Metal3 wire to an SRAM's mask pins,
+            # which broke the antenna rule by a ratio of 788 (run f3).
+            if {[string match *dbITerm* $pin] && [[[$pin getInst] getMaster] isBlock]} {
+                set macro [[$pin getInst] getBBox]
+                set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+                    set pin_y [expr {[$macro yMin] - [$master getHeight]}]
+                } else {
+                    set pin_y [$macro yMax]
+                }
+                set cell [odb::dbInst_create $block $master "[$tie getName]_pin_$pin_ties"]
+                set pin_net [odb::dbNet_create $block "[$net getName]_pin_$pin_ties"]
+                [$cell findITerm [[$output getMTerm] getName]] connect $pin_net
+                $pin disconnect
+                $pin connect $pin_net
+                $cell setLocation [expr {$pin_x - [$master getWidth] / 2}] $pin_y
+                $cell setPlacementStatus PLACED
+                incr made
+                incr pin_ties
+                continue
+            }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set square [expr {$x >= $half}]
@@ -65,6 +89,12 @@ proc split_ties {master_name} {
             lappend loads [list [expr {$square * $side * $side + [hilbert_index $side $grid_x $grid_y]}] $pin $x $y]
         }
         set loads [lsort -integer -index 0 $loads]
+        if {[llength $loads] == 0} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr made -1
+            continue
+        }
         for {set first 0} {$first < [llength $loads]} {incr first 8} {
             set group [lrange $loads $first [expr {$first + 7}]]
             if {$first == 0} {
@@ -89,7 +119,7 @@ proc split_ties {master_name} {
             $cell setPlacementStatus PLACED
         }
     }
-    puts "place: $made $master_name cells added, eight loads each at most"
+    puts "place: $made $master_name cells added, eight loads each at most and one for each macro pin"
 }
 split_ties [lindex $tie_high 0]
 split_ties [lindex $tie_low 0]
