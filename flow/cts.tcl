@@ -157,8 +157,8 @@ for {set level 0} {$level < $levels} {incr level} {
             puts "cts: branch below box $level $index crosses a macro with no clear line beside it"
             continue
         }
-        foreach node [list $level,$index $child_level,[expr {2 * $index}] $child_level,[expr {2 * $index + 1}]] {
-            lset position($node) 0 $best
+        foreach moved [list $level,$index $child_level,[expr {2 * $index}] $child_level,[expr {2 * $index + 1}]] {
+            lset position($moved) 0 $best
         }
         puts [format "cts: branch below box %d %d moved from x %.1f to %.1f um" $level $index \
             [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$best / [$block getDbUnitsPerMicron]}]]
