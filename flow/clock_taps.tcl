@@ -88,8 +88,8 @@ proc pads_after {tap} {
 
 # Balance the taps by adding or taking out buffers after them
 # Each tap gets or loses balancing buffers until its registers' mean arrival lies within half a
-# buffer delay of the target, the latest mean among the taps that have no balancing buffer to lose.
-# The stage names the new buffers clock_pad_STAGE_N; pad_master is their master.
+# buffer delay of the target, the latest mean that a tap keeps once all its balancing buffers are
+# taken out. The stage names the new buffers clock_pad_STAGE_N; pad_master is their master.
 proc balance_taps {stage} {
     global tap_names
     set block [ord::get_db_block]
@@ -100,13 +100,12 @@ proc balance_taps {stage} {
         }
     }
     set means [tap_arrivals]
+    set pad_delay 130e-12
     set target 0.0
     dict for {name mean} $means {
-        if {[llength [pads_after [dict get $tap_names $name]]] == 0} {
-            set target [expr {max($target, $mean)}]
-        }
+        set pads [llength [pads_after [dict get $tap_names $name]]]
+        set target [expr {max($target, $mean - $pads * $pad_delay)}]
     }
-    set pad_delay 130e-12
     set pad_number 0
     while {[$block findInst clock_pad_${stage}_$pad_number] ne "NULL"} {
         incr pad_number
