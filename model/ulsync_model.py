@@ -170,8 +170,8 @@ def conj_product(a, b):
     return shared + a[1] * (b[1] - b[0]), shared - a[0] * (b[0] + b[1])
 
 
-def cordic_angle(x, y):
-    """Vectoring CORDIC: (angle, magnitude, exponent) of x + jy"""
+def cordic_vector(x, y):
+    """Vectoring CORDIC: (angle, level, exponent) of x + jy, level not clamped"""
     # Force A(0, 0) to zero. The micro-rotations alone would return 18182,
     # because Y >= 0 takes the positive step every time.
     if x == 0 and y == 0:
@@ -198,10 +198,17 @@ def cordic_angle(x, y):
         else:
             real, imag, angle = real - (imag >> i), imag + (real >> i), angle - step
 
+    return angle & ANGLE_MASK, real >> 2, exponent
+
+
+def cordic_angle(x, y):
+    """Vectoring CORDIC: (angle, magnitude, exponent) of x + jy"""
+    angle, level, exponent = cordic_vector(x, y)
+
     # Clamp the level mantissa
     # Normalized vectors longer than about 39,800 exceed 16 bits after the CORDIC
     # gain of 1.6468, so the level saturates there (about 6% of random inputs).
-    return angle & ANGLE_MASK, min(real >> 2, 65535), exponent
+    return angle, min(level, 65535), exponent
 
 
 def segment_count(tone_count):
@@ -343,6 +350,71 @@ def fit_user(coarse_sum, samples, tones, lanes=2):
     first = fit_pass(samples, tones, start_ramp, 0, lanes)
     second = fit_pass(samples, tones, first.ramp, first.cfo, lanes)
     return first, second
+
+
+# Two-lag second pass (study option, not in the RTL)
+
+TWO_LAG_MIN_SEGMENTS = 8
+EXTRAPOLATION_SCALE = 13443
+
+
+def lag_two_sum(segment_values):
+    """Timing sum T2 over segments two apart, in segment order"""
+    total = [0, 0]
+    for s in range(2, len(segment_values)):
+        for a in range(2):
+            for n in range(2):
+                real, imag = conj_product(tuple(int(v) for v in segment_values[s][a][n]),
+                                          tuple(int(v) for v in segment_values[s - 2][a][n]))
+                total[0] += real
+                total[1] += imag
+        for value in total:
+            check_range(value, ACCUMULATOR_BITS, "two-lag accumulator")
+    return tuple(total)
+
+
+def second_pass_two_lag(samples, tones, first):
+    """Pass 2 with the two-lag timing update; returns the result and the update taken"""
+    segment_total = segment_count(len(tones))
+
+    # Derotate both symbols by the pass-1 ramp alone
+    values = segment_sums(samples, tones, first.ramp, 0)
+    cfo_sum, timing_sum = combiner(values)
+    cfo_angle, cfo_level, cfo_exponent = cordic_vector(*cfo_sum)
+    timing_angle, timing_level, timing_exponent = cordic_vector(*timing_sum)
+    timing_angle = signed16(timing_angle)
+
+    # Pick the ramp update
+    # T2 alone is taken where the channel stays coherent over 26 tones (|T2|/(S-2) at least 31/32
+    # of |T1|/(S-1)). Elsewhere (8*A(T1) - A(T2))/78 per tone, with 13443 = 2^20/78, extrapolates
+    # the two lags to zero length and so cancels the bias that delay spread gives the 13-tone lag.
+    update = "kept"
+    step = 0
+    if segment_total >= TWO_LAG_MIN_SEGMENTS:
+        lag_angle, lag_level, lag_exponent = cordic_vector(*lag_two_sum(values))
+        lag_angle = signed16(lag_angle)
+        coherent = (32 * (segment_total - 1) * (lag_level << lag_exponent)
+                    >= 31 * (segment_total - 2) * (timing_level << timing_exponent))
+        if coherent:
+            update = "two lags"
+            step = (lag_angle * RAMP_SCALE + 65536) >> 17
+        else:
+            update = "extrapolated"
+            step = ((8 * timing_angle - lag_angle) * EXTRAPOLATION_SCALE + (1 << 19)) >> 20
+
+    # Keep the pass-1 CFO where the pass-1 ramp lowered |C|
+    _, first_level, first_exponent = cordic_vector(*first.cfo_sum)
+    if (cfo_level << cfo_exponent) >= (first_level << first_exponent):
+        cfo, level, exponent = cfo_angle, cfo_level, cfo_exponent
+    else:
+        cfo, level, exponent = first.cfo, first_level, first_exponent
+
+    result = PassResult(
+        ramp_in=first.ramp, cfo_in=0,
+        cfo_sum=cfo_sum, timing_sum=timing_sum, cfo_step=cfo_angle, timing_angle=timing_angle,
+        ramp=(first.ramp + step) & ANGLE_MASK, cfo=cfo,
+        magnitude=min(level, 65535), exponent=exponent)
+    return result, update
 
 
 def pack_result(ramp, cfo, magnitude, exponent, user, bank, number):
@@ -863,8 +935,50 @@ def check_round_trip(report):
     return worst_timing < 2.0 and worst_cfo < 0.02
 
 
+def check_two_lag(report):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+    import channel
+
+    rng = np.random.default_rng(15)
+    errors = {"flat": ([], []), "spread": ([], [])}
+    updates = {"flat": set(), "spread": set()}
+    worst_cfo = 0.0
+    for profile in ("flat", "spread"):
+        for size_code in (2, 4):
+            count = len(RU_LOW[size_code])
+            for _ in range(4 if size_code == 4 else 1):
+                # Fit clean users with both second passes
+                user_channels = [channel.random_user_channel(rng, profile, snr_db=None) for _ in range(count)]
+                allocation = [encode_alloc(size_code, u, 2, u * RU_TONES[size_code] // 2) for u in range(count)]
+                calibration = channel.random_calibration(rng)
+                reference = channel.reference_words(channel.ltf_signs(), calibration)
+                stream = channel.response_stream(user_channels, allocation, calibration, rng)
+                _, model = run_case([(1 | (count << 8), allocation + [0] * (MAX_USERS - count))],
+                                    reference, stream, "sequential")
+                for entry, user_channel in zip(model.fit_log, user_channels):
+                    samples, tones = model.user_samples(entry["bank"], entry["user"])
+                    second, update = second_pass_two_lag(samples, tones, entry["first"])
+                    updates[profile].add(update)
+                    planned = channel.estimate_errors(entry["second"].ramp, entry["second"].cfo, user_channel)
+                    proposed = channel.estimate_errors(second.ramp, second.cfo, user_channel)
+                    errors[profile][0].append(planned[0])
+                    errors[profile][1].append(proposed[0])
+                    worst_cfo = max(worst_cfo, abs(proposed[1]))
+
+    # Compare the timing errors
+    rms = {profile: [math.sqrt(float(np.mean(np.square(values)))) for values in pair]
+           for profile, pair in errors.items()}
+    for profile in ("flat", "spread"):
+        report(f"two-lag: {len(errors[profile][0])} clean {profile} users, timing RMS {rms[profile][0]:.2f} ns "
+               f"planned, {rms[profile][1]:.2f} ns two-lag, updates {', '.join(sorted(updates[profile]))}")
+    report(f"two-lag: worst CFO error {worst_cfo:.4f} rad")
+    return (rms["flat"][1] <= rms["flat"][0] and updates["flat"] == {"two lags"}
+            and rms["spread"][1] < 0.5 * rms["spread"][0] and "extrapolated" in updates["spread"]
+            and worst_cfo < 0.02)
+
+
 def self_test():
-    checks = [check_sine_table, check_cordic, check_lanes, check_arithmetic, check_round_trip]
+    checks = [check_sine_table, check_cordic, check_lanes, check_arithmetic, check_round_trip, check_two_lag]
     passed = 0
     failed = 0
     for check in checks:
