@@ -161,9 +161,14 @@ specification, and the test or run that covers it.
        (two paths up to 200 ns apart, 106 to 484 tones, 10 and 20 dB), and better
        in 2 of 33 CFO cells.
      - minor
-     - None yet. Both passes run as planned and the results stay within noise of
-       pass 1. A second pass with a longer baseline (products of segments half
-       an RU apart) cut the timing error 1.4 to 3.5 times on flat channels but
-       raised it 5 to 10 times on two-path channels, so it was not taken. The
-       item stays open in the sign-off pending list.
-     - Reference model channel study (``python3 model/channel_study.py``)
+     - None in the RTL. Pass 2 measures again the residual that pass 1 has
+       removed, and the CFO of pass 1 is already at its bound, so no pass over
+       the same symbols can refine it. Products of segments half an RU apart cut
+       the timing error 1.4 to 3.5 times on flat channels but raised it 5 to 10
+       times on two-path channels. A two-lag second pass in the reference model
+       refines timing in 14 of 33 cells, worsens none and keeps the CFO
+       (specification, section Cause, and a two-lag second pass). It would take
+       about 2,300 cells and is not in the RTL, so the item stays open in the
+       sign-off pending list.
+     - Reference model channel study (``python3 model/channel_study.py``, with
+       ``--diagnose`` and ``--second-pass two-lag``)

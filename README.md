@@ -75,7 +75,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 scripts/scan_shift.py build/final/ulsync.v` | Shifts a pattern through the eight scan chains of a netlist |
 | `python3 scripts/xprop_check.py` | Four-state simulation: no control output unknown after reset |
 | `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
-| `python3 model/channel_study.py` | Estimation accuracy of the reference model over test channels |
+| `python3 model/channel_study.py` | Estimation accuracy of the reference model over test channels. `--diagnose` adds the pass updates, both passes without rounding and the CFO bound, and `--second-pass two-lag` runs the two-lag second pass |
 
 Each own check prints a PASS or FAIL line per item and fails on a missing input,
 and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
@@ -121,8 +121,11 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   570 ps, and the stage margins are below the measured slack loss.
 - The kit's extra DRC rules are left out, as the release run leaves them out for
   over 10,000 cells; density is not checked.
-- The second fit pass gives no measurable gain over the first with 13-tone
-  segments (reference model channel study, row 17 of the design review).
+- The second fit pass gives no measurable gain over the first, because it
+  measures again the residual that pass 1 has removed, and the CFO of pass 1 is
+  already at its bound. A two-lag second pass in the reference model refines
+  timing in 14 of 33 study cells but is not in the RTL (specification, section
+  Cause, and a two-lag second pass, and row 17 of the design review).
 - Three mutants survive: `coarse.rounded_valid` without its reset, the fit
   scheduler's `prepare_trigger` stuck at 1, and, since RTL cb96c56, a fit lane's
   clock-gate enable stuck at 1. None changes any port: the first only matters
