@@ -31,6 +31,9 @@ step cases_current python3 model/gen_cases.py --check
 # Check that no control output is unknown after reset
 step four_state python3 scripts/xprop_check.py --work build/xprop
 
+# Check that the lane clocks run only when their lanes have work
+step lane_clock_gating python3 scripts/clock_gating_check.py --work build/clock_gating
+
 # Judge the RTL, its bench, coverage and mutants
 step signoff_function signoff run signoff/ulsync.toml --only lock,design,bench,coverage,mutants --out $out/function
 

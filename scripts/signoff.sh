@@ -34,6 +34,7 @@ step clock_report make clock-report
 step cell_roles make check-roles
 step scan_shift python3 scripts/scan_shift.py build/final/ulsync.v --work build/scan_shift
 step four_state python3 scripts/xprop_check.py --work build/xprop
+step lane_clock_gating python3 scripts/clock_gating_check.py --work build/clock_gating
 step wire_cap make check-wire-cap
 step stage_slack make check-slack
 

@@ -62,7 +62,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, case check, four-state reset check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan, scan and utilization checks, and `signoff --early` on the placed database |
+| `make ci` | The test command: model self-test, case check, four-state reset check, lane clock gating check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan, scan and utilization checks, and `signoff --early` on the placed database |
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes |
 | `make eco` | Repair stage on the extracted detailed routes, into `build/eco` (not yet used by `make final`, see open items) |
@@ -74,12 +74,14 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-wire-cap`, `make check-slack` | Per-layer wire capacitance against OpenRCX; post-global-route slack against extracted sign-off and per-stage slack loss |
 | `python3 scripts/scan_shift.py build/final/ulsync.v` | Shifts a pattern through the eight scan chains of a netlist |
 | `python3 scripts/xprop_check.py` | Four-state simulation: no control output unknown after reset |
+| `python3 scripts/clock_gating_check.py` | Runs every bench run on the RTL with a monitor in each fit lane, and fails on a lane clock edge after a cycle in which the lane has no work (about 3 min) |
 | `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
 | `python3 model/channel_study.py` | Estimation accuracy of the reference model over test channels |
 
 Each own check prints a PASS or FAIL line per item and fails on a missing input,
 and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
-`UTILIZATION_DB`, `ROLES_SWAP`).
+`UTILIZATION_DB`, `ROLES_SWAP`). The `--break` of the clock gating check ties the
+lane clock gate's enable to 1 in a copy of the RTL under `build/`.
 
 ## Open items
 
@@ -129,8 +131,11 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
   for a reset pulse between two clock edges in scan mode, after which the bank's
   sums are cleared at the next bind, the second only reloads the coarse-sum read
   address while it is already idle, and the third only lets the lane's clock run
-  while its stages hold no valid data. The bench has no check of clock activity
-  that would catch the third yet.
+  while the lane has no work. The signoff bench may not look inside the design,
+  so no bench run can catch the third. `scripts/clock_gating_check.py` covers it
+  on the RTL instead: it binds a monitor into each lane, runs the ten bench runs
+  and fails on every run when the enable is tied to 1 (`--break`). The gate-level
+  netlists are flat and are not checked this way.
 
 ## Contents
 
