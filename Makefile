@@ -37,7 +37,7 @@ KIT_VIEWS := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl $(PLATFOR
 RTL_DIR ?= $(CURDIR)/rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: flow tech synth floorplan pdn place check-floorplan image clean-build FORCE
+.PHONY: flow tech synth floorplan pdn gpl place check-floorplan image clean-build FORCE
 
 flow: place
 
@@ -104,20 +104,35 @@ $(BUILD_DIR)/pdn/ulsync.odb: $(STAMPS)/pdn.sha256
 	@mkdir -p $(@D)
 	$(call timed,pdn,$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log)
 
-# Placement, with scan stitching after global placement
+# Global placement, pin placement and scan stitching
+gpl: $(BUILD_DIR)/gpl/ulsync.odb
+
+$(STAMPS)/gpl.sha256: FORCE | $(BUILD_DIR)/pdn/ulsync.odb
+	$(call hash_inputs,flow/global_place.tcl flow/session.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/flow.sdc \
+		constraints/func.sdc $(TECH_DIR)/setup.tcl flow/layer_rc.tcl $(BUILD_DIR)/pdn/ulsync.odb,THREADS=$(THREADS))
+
+$(BUILD_DIR)/gpl/ulsync.odb: $(STAMPS)/gpl.sha256
+	@mkdir -p $(@D)
+	$(call timed,gpl,$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/gpl.log)
+
+# Repair and legalization
 place: $(BUILD_DIR)/place/ulsync.odb
 
-$(STAMPS)/place.sha256: FORCE | $(BUILD_DIR)/pdn/ulsync.odb
-	$(call hash_inputs,flow/place.tcl flow/session.tcl flow/scan_stitch.tcl flow/flow.sdc constraints/func.sdc \
-		$(TECH_DIR)/setup.tcl flow/layer_rc.tcl $(BUILD_DIR)/pdn/ulsync.odb,THREADS=$(THREADS))
+$(STAMPS)/place.sha256: FORCE | $(BUILD_DIR)/gpl/ulsync.odb
+	$(call hash_inputs,flow/place.tcl flow/session.tcl flow/flow.sdc constraints/func.sdc \
+		$(TECH_DIR)/setup.tcl flow/layer_rc.tcl $(BUILD_DIR)/gpl/ulsync.odb,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place/ulsync.odb: $(STAMPS)/place.sha256
 	@mkdir -p $(@D)
 	$(call timed,place,$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log)
 
-# Floorplan and scan targets
-check-floorplan: $(BUILD_DIR)/place/ulsync.odb
-	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -v "INFO ODB-0" | tee $(BUILD_DIR)/place/check_floorplan.log
+# Floorplan and scan targets on the placed database
+# CHECKED_STAGE=gpl checks the globally placed one instead, before legalization, and CHECK_DB
+# names another database of that stage.
+CHECKED_STAGE ?= place
+check-floorplan: $(BUILD_DIR)/$(CHECKED_STAGE)/ulsync.odb
+	CHECKED_STAGE=$(CHECKED_STAGE) CHECK_DB=$${CHECK_DB:-$<} $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -v "INFO ODB-0" \
+		| tee $(BUILD_DIR)/$(CHECKED_STAGE)/check_floorplan.log
 
 # Picture of the placed layout
 image: $(BUILD_DIR)/place/ulsync.png
@@ -130,7 +145,7 @@ $(BUILD_DIR)/place/ulsync.png: $(BUILD_DIR)/place/ulsync.odb flow/layout_image.p
 include flow/backend.mk
 
 clean-build:
-	rm -rf $(BUILD_DIR)/tech $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place \
+	rm -rf $(BUILD_DIR)/tech $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/gpl $(BUILD_DIR)/place \
 		$(BUILD_DIR)/cts $(BUILD_DIR)/grt $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(STAMPS)
 
 # Continuous integration checks

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/scan_trace.tcl
 set build $::env(BUILD_DIR)
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place/ulsync.odb"}]
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build/floorplan/ulsync.odb"}]
+set legalized [expr {!([info exists ::env(CHECKED_STAGE)] && $::env(CHECKED_STAGE) eq "gpl")}]
 
 set passed 0
 set failed 0
@@ -124,19 +125,41 @@ foreach region $regions {
         [$region getName] [llength $members] $label $outside [microns $farthest]]
 }
 
-# Keep-outs: no cell within 10 um of a macro's edges other than its pin edge
+# Keep-outs: hard blockages over each macro's 10 um halo on its edges other than the pin edge
 set halo [expr {round(10.0 * $dbu)}]
+set hard_blockages [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}}]
+proc blocked {x1 y1 x2 y2} {
+    foreach box $::hard_blockages {
+        if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} { return 1 }
+    }
+    return 0
+}
 set bands {}
+set open_sides 0
 foreach inst $macros {
     set box [$inst getBBox]
     set x1 [expr {[$box xMin] - $halo}]
     set x2 [expr {[$box xMax] + $halo}]
     if {[$inst getOrient] eq "R0"} {
+        set far [list $x1 [$box yMax] $x2 [expr {[$box yMax] + $halo}]]
         lappend bands [list $inst $x1 [$box yMin] $x2 [expr {[$box yMax] + $halo}]]
     } else {
+        set far [list $x1 [expr {[$box yMin] - $halo}] $x2 [$box yMin]]
         lappend bands [list $inst $x1 [expr {[$box yMin] - $halo}] $x2 [$box yMax]]
     }
+    set sides [list [list $x1 [$box yMin] [$box xMin] [$box yMax]] [list [$box xMax] [$box yMin] $x2 [$box yMax]] $far]
+    foreach side $sides {
+        if {![blocked {*}$side]} {
+            puts "  [$inst getName] has an edge without its hard blockage"
+            incr open_sides
+        }
+    }
 }
+verdict [expr {$open_sides == 0}] "hard blockages cover the halos of [llength $macros] macros ($open_sides edges open)"
+
+# Keep-outs: no legalized cell on a macro or within its halo
+# Global placement leaves cells in the blockages, and detailed placement moves them out, so cell
+# positions are judged only on a legalized database.
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -144,12 +167,16 @@ foreach inst [$block getInsts] {
     foreach band $bands {
         lassign $band macro x1 y1 x2 y2
         if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-            if {$intruders < 5} { puts "  [$inst getName] lies within 10 um of [$macro getName]" }
+            if {$intruders < 5 && $legalized} { puts "  [$inst getName] lies within 10 um of [$macro getName]" }
             incr intruders
         }
     }
 }
-verdict [expr {$intruders == 0}] "no cell on a macro or within its 10 um halo ($intruders found)"
+if {$legalized} {
+    verdict [expr {$intruders == 0}] "no cell on a macro or within its 10 um halo ($intruders found)"
+} else {
+    puts "NOTE: $intruders globally placed cells lie on a macro or in its halo, not judged before legalization"
+}
 
 # Pin sides
 set die_width [$die dx]

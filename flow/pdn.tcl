@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/session.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/floorplan/ulsync.odb
-set block [ord::get_db_block]
 
 # Join every supply pin to VDD or VSS
 # The SRAMs' periphery and array supplies both join VDD.
@@ -36,20 +35,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # Check that every supply pin is joined and that each net is one piece
-set unjoined 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set net [$iterm getNet]
-        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-        if {$net eq "NULL" || [$net getName] ne $expected} {
-            puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
-            incr unjoined
-        }
-    }
-}
-if {$unjoined} { stage_error "$unjoined supply pins are not joined" }
+check_supply_pins
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -93,7 +93,7 @@ proc q_net {inst} {
 # holds the fabric register's bit through the next rising edge.
 set latch_master [$db findMaster $lockup_latch]
 set tie_master [$db findMaster [lindex $tie_high 0]]
-set report [open $::env(BUILD_DIR)/place/scan_chains.txt w]
+set report [open $::env(BUILD_DIR)/gpl/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$net eq "NULL"} {

@@ -58,3 +58,24 @@ proc check_constraints {{unstitched 0}} {
     }
     puts "check_setup: clean"
 }
+
+# Stop on a supply pin that is not on VDD or VSS
+proc check_supply_pins {} {
+    set unjoined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $expected} {
+                puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+                incr unjoined
+            }
+        }
+    }
+    if {$unjoined} {
+        stage_error "$unjoined supply pins are not joined"
+    }
+    puts "supply: every supply pin joined"
+}

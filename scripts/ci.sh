@@ -34,15 +34,16 @@ step four_state python3 scripts/xprop_check.py --work build/xprop
 # Judge the RTL, its bench, coverage and mutants
 step signoff_function signoff run signoff/ulsync.toml --only lock,design,bench,coverage,mutants --out $out/function
 
-# Run the flow through placement
-step flow_place make place
+# Run the flow through global placement and scan stitching
+# Repair and legalization stay in make place, which the full build runs.
+step flow_gpl make gpl
 
 # Hold the placed design to the floorplan and scan targets
-step floorplan_check make check-floorplan
+step floorplan_check make check-floorplan CHECKED_STAGE=gpl
 step utilization make check-utilization
 
 # Judge constraints on the placed database
-step signoff_early signoff run signoff/ulsync.toml --early build/place/ulsync.odb --out $out/early
+step signoff_early signoff run signoff/ulsync.toml --early build/gpl/ulsync.odb --out $out/early
 
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
