@@ -310,9 +310,28 @@ global route. Hold is at the fast corner.
      -
      -
      - 146,512 cells, 11,318 flip-flops; starting utilization 52.01%; 991 s with synthesis
+   * - p16
+     - cb96c56
+     - global placement and stitching (``make gpl``), then placement from its database
+     - +0.23
+     - 0.00
+     -
+     -
+     -
+     - 80,800 placed instances, same cells and nets as p15; 954 s and 755 s at a load near 13
+   * - p17
+     - cb96c56
+     - global placement and stitching by the test command in a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - same database as p16; whole test command 1,141 s
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
 f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
-``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15).
+``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15),
+``placement_split.rst`` (p16 and p17).

@@ -38,7 +38,7 @@ in the chain to the final views and run f3 stays the state of record.
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 on RTL cb96c56 (three survivors, see below) | `signoff run --only mutants` |
 | Starting utilization | 52% | 52.01% on RTL cb96c56 (51.88% on the frozen RTL, run p8; die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p15 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.23 ns, TNS 0.00 ns on RTL cb96c56 (-0.45 ns on the frozen RTL, run p11) | `make ci`, run p15 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.23 ns, TNS 0.00 ns on RTL cb96c56 (-0.45 ns on the frozen RTL, run p11) | `make place`, runs p15 and p16 |
 | Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.924 ns, 0.715 ns extracted (2.248 ns, 0.279 ns on the tree's own estimate in run c1) | `make clock-report`, run f3 |
 | Setup and hold, both modes, 5% OCV | no violation | not met: `func` setup -1.518 ns (slow), hold -0.044 ns (fast); `shift` hold -0.044 ns (fast) | whole `signoff` run on f3 |
 | Static IR drop | 3% per rail | 0.080% (VSS), 0.062% (VDD), with ideal supplies on the TopMetal1 pins | whole `signoff` run on f3 |
@@ -62,12 +62,13 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, case check, four-state reset check, `signoff` on the RTL, bench, coverage and mutants, the flow through placement, the floorplan, scan and utilization checks, and `signoff --early` on the placed database |
+| `make ci` | The test command: model self-test, case check, four-state reset check, `signoff` on the RTL, bench, coverage and mutants, the flow through global placement and scan stitching (`make gpl`), the floorplan, scan and utilization checks, and `signoff --early` on the globally placed database |
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
+| `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes |
 | `make eco` | Repair stage on the extracted detailed routes, into `build/eco` (not yet used by `make final`, see open items) |
 | `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 3 h 35 min from a clean checkout (run f3). Its `--record` writes `runs/signoff.csv` |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
 | `make check-roles` | The routed block uses cells only from the flow's role lists |
@@ -79,7 +80,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Each own check prints a PASS or FAIL line per item and fails on a missing input,
 and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
-`UTILIZATION_DB`, `ROLES_SWAP`).
+`CHECK_DB`, `UTILIZATION_DB`, `ROLES_SWAP`).
 
 ## Open items
 
