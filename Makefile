@@ -131,7 +131,7 @@ include flow/backend.mk
 
 clean-build:
 	rm -rf $(BUILD_DIR)/tech $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place \
-		$(BUILD_DIR)/cts $(BUILD_DIR)/grt $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(STAMPS)
+		$(BUILD_DIR)/cts $(BUILD_DIR)/grt $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/views $(STAMPS)
 
 # Continuous integration checks
 .PHONY: ci

@@ -90,3 +90,58 @@ check-wire-cap: $(BUILD_DIR)/final/ulsync.gds
 
 check-slack: $(BUILD_DIR)/final/ulsync.gds
 	$(BACKEND_OPENROAD) flow/check_slack_correlation.tcl 2>&1 | grep -v "INFO ODB" | tee $(BUILD_DIR)/final/check_slack.log
+
+# Hand-off views of the final stage
+# FINAL_DIR can name the final folder of another build, whose views are then written under this one.
+FINAL_DIR ?= $(BUILD_DIR)/final
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEWS_OPENROAD := FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_OPENROAD)
+
+.PHONY: views check-views
+
+views: $(VIEWS_DIR)/ulsync.gds $(VIEWS_DIR)/ulsync.v $(VIEWS_DIR)/ulsync.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ulsync_$(corner).spef $(VIEWS_DIR)/ulsync_$(corner).lib \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ulsync_$(mode)_$(corner).sdc))
+
+$(VIEWS_DIR)/ulsync.gds $(VIEWS_DIR)/ulsync.v: $(VIEWS_DIR)/ulsync.%: $(FINAL_DIR)/ulsync.gds
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/ulsync.$* $@
+
+$(VIEWS_DIR)/ulsync.lef: $(FINAL_DIR)/ulsync.gds flow/views_lef.tcl $(TECH_DIR)/setup.tcl
+	@mkdir -p $(@D)/logs
+	$(VIEWS_OPENROAD) flow/views_lef.tcl 2>&1 | grep -v "INFO ODB" | tee $(@D)/logs/ulsync_lef.log
+
+# Corner parasitics: the final extraction with its capacitance 12% above for the slow corner and
+# 12% below for the fast one, as the sign-off run's corner parasitics are
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+$(VIEWS_DIR)/ulsync_%.spef: $(FINAL_DIR)/ulsync.gds
+	@mkdir -p $(@D)
+	sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $(FINAL_DIR)/ulsync.spef > $@.new
+	grep -q -m1 '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.new
+	mv $@.new $@
+
+# Each mode's constraints with the port budgets resolved at each corner
+define standalone_sdc
+$(VIEWS_DIR)/ulsync_$(1)_%.sdc: $(VIEWS_DIR)/ulsync_%.spef constraints/$(1).sdc flow/views_sdc.tcl $(TECH_DIR)/setup.tcl
+	@mkdir -p $$(@D)/logs
+	VIEWS_CORNER=$$* VIEWS_MODE=$(1) $$(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | grep -v "INFO ODB" | tee $$(@D)/logs/ulsync_$(1)_$$*.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call standalone_sdc,$(mode))))
+
+# Timing models, one corner in each session
+$(VIEWS_DIR)/ulsync_%.lib: $(VIEWS_DIR)/ulsync_func_%.sdc $(VIEWS_DIR)/ulsync_%.spef flow/views.tcl
+	@mkdir -p $(@D)/logs
+	VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | grep -v "INFO ODB" | tee $(@D)/logs/ulsync_$*_lib.log
+
+# Each model against the block's own timing at its corner
+check-views: views
+	@for corner in $(VIEW_CORNERS); do \
+		VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/check_views.tcl 2>&1 | grep -v "INFO ODB" | tee $(VIEWS_DIR)/check_views_$$corner.log \
+			|| failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: failed at$$failed"; exit 1; fi

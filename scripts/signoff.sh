@@ -24,8 +24,9 @@ step() {
   fi
 }
 
-# Build every stage to the GDS
+# Build every stage to the GDS, then the hand-off views
 step flow_final make final
+step views make views
 
 # Own checks of the floorplan, the tree, the cells and the chains
 step floorplan_check make check-floorplan
@@ -36,6 +37,7 @@ step scan_shift python3 scripts/scan_shift.py build/final/ulsync.v --work build/
 step four_state python3 scripts/xprop_check.py --work build/xprop
 step wire_cap make check-wire-cap
 step stage_slack make check-slack
+step views_timing make check-views
 
 # Whole sign-off run in both modes
 # SIGNOFF_CORES sets the cores it may use.
