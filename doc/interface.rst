@@ -803,3 +803,15 @@ the divided clock itself. ``rst_fab_n`` must be the fabric's HRESETn, released
 synchronously with ``clk_fab``. ``rst_core_n`` may be asserted and released at any
 time. The block's supply pins are TopMetal1 straps, and TopMetal2 is left free for
 the chip.
+
+The hand-off views (``make views``) give an SDC of each mode at each corner, in
+which the port delays above are resolved to numbers against that corner's
+measured arrival, and a Liberty model of the ``func`` mode at each corner. There
+is no model of the ``shift`` mode. The models come from OpenROAD's
+``write_timing_model``, which leaves out the 5% OCV derate. Their setup and hold
+are therefore optimistic by 5% of the data and clock paths behind them, up to
+0.27 ns for setup and 0.18 ns for hold at the slow corner on run f3's database,
+and you must add that margin where you time the block by its model. Their
+clock-to-output is one nominal figure, 19 to 46 ps later than the block's own
+nominal arrival on the same database, so your own cell derate must apply to
+those arcs.

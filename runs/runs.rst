@@ -310,9 +310,19 @@ global route. Hold is at the fast corner.
      -
      -
      - 146,512 cells, 11,318 flip-flops; starting utilization 52.01%; 991 s with synthesis
+   * - v1
+     - 04b6c82
+     - hand-off views and their check on the final database of f3
+     - -1.52 (views session)
+     -
+     -
+     -
+     -
+     - LEF, three Liberty models, six SDCs; every model equals the block's own timing without derates, clock-to-output aside (+19 to +46 ps)
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
 f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
-``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15).
+``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15), ``views.rst``
+(v1).

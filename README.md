@@ -72,6 +72,8 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make clock-report` | Core clock insertion delay and skew at every corner |
 | `make check-roles` | The routed block uses cells only from the flow's role lists |
 | `make check-wire-cap`, `make check-slack` | Per-layer wire capacitance against OpenRCX; post-global-route slack against extracted sign-off and per-stage slack loss |
+| `make views` | Hand-off views of the final stage in `build/views`: GDS, netlist, abstract LEF (checked against the database), SPEF and a Liberty model at the slow, typical and fast corners, and each mode's SDC at each corner with its port budgets resolved to numbers. `FINAL_DIR` can name another build's final folder |
+| `make check-views` | Each Liberty model against the block's own timing at its corner, by port group |
 | `python3 scripts/scan_shift.py build/final/ulsync.v` | Shifts a pattern through the eight scan chains of a netlist |
 | `python3 scripts/xprop_check.py` | Four-state simulation: no control output unknown after reset |
 | `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
@@ -79,7 +81,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Each own check prints a PASS or FAIL line per item and fails on a missing input,
 and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
-`UTILIZATION_DB`, `ROLES_SWAP`).
+`UTILIZATION_DB`, `ROLES_SWAP`, `ABSTRACT_LEF`, `STANDALONE_SDC`, `VIEWS_LIB`).
 
 ## Open items
 
@@ -119,6 +121,11 @@ and each has an option that feeds it a bad input (`--break`, `--drop-reset`,
 - The layer capacitance of the estimates is within 10% of extraction on every
   layer but Metal2 (-13.8%). Global-route slack differs from sign-off by up to
   570 ps, and the stage margins are below the measured slack loss.
+- The Liberty models of the hand-off views carry no OCV derate, because
+  `write_timing_model` leaves it out. On run f3's database their setup and hold
+  are up to 0.27 ns optimistic at the slow corner (run v1, `runs/views.rst`), and
+  *ULSYNC interface*, section Integration notes, says what the instantiating
+  level must add.
 - The kit's extra DRC rules are left out, as the release run leaves them out for
   over 10,000 cells; density is not checked.
 - The second fit pass gives no measurable gain over the first with 13-tone
