@@ -4,7 +4,8 @@ Design review
 This table keeps the faults found in two reviews of the plan. Rows 1 to 11 come
 from engineers who had no part in the plan and were given only the requirements
 and the plan, rows 12 to 16 from a second review of the revised plan by
-reading it, and row 17 from the reference model's channel study. Each row gives the failing case, its severity, the fix now in the
+reading it, row 17 from the reference model's channel study, and row 18 from a
+review of a proposed change to the clock tree by running both versions of it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it.
 
 .. list-table::
@@ -172,3 +173,21 @@ specification, and the test or run that covers it.
        sign-off pending list.
      - Reference model channel study (``python3 model/channel_study.py``, with
        ``--diagnose`` and ``--second-pass two-lag``)
+   * - 18
+     - Cloning the large clock gates into the leaf regions, a change to the
+       clock-tree script. The lane enable then fanned out to 16 copies over
+       1.36 by 1.01 mm, and the copies were clocked at 1.2 to 1.4 ns rather
+       than about 2 ns. After repair, the worst lane enable fell from +2.04 to
+       +0.52 ns at the tree stage, and at global route lane 1 fell from +0.79
+       to -0.54 ns. The copies' taps sit one gate delay below the main taps,
+       so balancing made every tap about 0.2 ns later (slow insertion 2.41 to
+       2.62 ns on placement estimates) and each small gate's enable lost the
+       same time (-0.58 to -0.83 ns).
+     - serious
+     - Not adopted. The large gates keep their own H-trees. The 3.67 ns miss
+       that prompted the change was measured before the lane gates were
+       enabled by a registered copy of the issue state. On the current RTL
+       the lane enable misses by 0.59 ns at global route, which the stage's
+       setup repair covers.
+     - Tree and global-route trials of both scripts on the placement of the
+       RTL after the freeze (as run p15), ``make clock-report``
