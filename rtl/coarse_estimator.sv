@@ -313,8 +313,22 @@ module coarse_estimator (
   end
 
   // Accumulate with 28-bit wrap
-  assign updated_real = update_old_real + 28'(update_step_real);
-  assign updated_imag = update_old_imag + 28'(update_step_imag);
+  // Prefix adders keep the carry short, because the sum still has to reach all 36 user sums.
+  prefix_adder #(.WIDTH(28)) update_adder_real (
+    .first    (update_old_real),
+    .second   (28'(update_step_real)),
+    .carry_in (1'b0),
+    .carry    (),
+    .sum      (updated_real)
+  );
+
+  prefix_adder #(.WIDTH(28)) update_adder_imag (
+    .first    (update_old_imag),
+    .second   (28'(update_step_imag)),
+    .carry_in (1'b0),
+    .carry    (),
+    .sum      (updated_imag)
+  );
 
   // Write one sum, or clear a bank at bind
   for (genvar b = 0; b < 2; b++) begin : bank_sums
