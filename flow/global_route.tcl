@@ -44,10 +44,20 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# Repair slew, capacitance and fanout, with margin for the extracted wire
+# Run f3 left 79 pins over the slew limit and 38 over the capacitance limit at sign-off after a
+# repair without margin here, on nets whose extracted wire exceeded the global-route estimate.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
 # Balance the taps on the global routes
 # The tree stage balanced the taps on placement estimates with one wire RC for every clock net.
 # The global routes give each clock net its layers and its detours, so the taps are balanced again
-# on them, up to two rounds.
+# on them, up to two rounds. The balancing follows the slew repair, which stops on EST-0104 once
+# an incremental route has run (runs g5 and trial K5).
 set pad_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
@@ -61,15 +71,6 @@ set means [tap_arrivals]
 puts [format "grt: tap means %.3f to %.3f ns on the global routes" \
     [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}]]
 report_clock_latency -clocks clk_core
-
-# Repair slew, capacitance and fanout, with margin for the extracted wire
-# Run f3 left 79 pins over the slew limit and 38 over the capacitance limit at sign-off after a
-# repair without margin here, on nets whose extracted wire exceeded the global-route estimate.
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt
-estimate_parasitics -global_routing
 
 # Repair setup at the slow corner
 # Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist
