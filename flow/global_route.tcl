@@ -53,25 +53,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Balance the taps on the global routes
-# The tree stage balanced the taps on placement estimates with one wire RC for every clock net.
-# The global routes give each clock net its layers and its detours, so the taps are balanced again
-# on them, up to two rounds. The balancing follows the slew repair, which stops on EST-0104 once
-# an incremental route has run (runs g5 and trial K5).
-set pad_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-for {set round 1} {$round <= 2} {incr round} {
-    global_route -start_incremental
-    lassign [balance_taps grt] added removed
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/grt/congestion_balance.rpt
-    estimate_parasitics -global_routing
-    if {$added + $removed == 0} break
-}
-set means [tap_arrivals]
-puts [format "grt: tap means %.3f to %.3f ns on the global routes" \
-    [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}]]
-report_clock_latency -clocks clk_core
-
 # Repair setup at the slow corner
 # Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist
 # without a single move. Buffering stays on here: the global routes put the lane clock gates'
