@@ -337,10 +337,101 @@ global route. Hold is at the fast corner.
      -
      -
      - LEF, three Liberty models, six SDCs; every model equals the block's own timing without derates, clock-to-output aside (+19 to +46 ps)
+   * - p18
+     - cb96c56
+     - placement, third pass's flow (13977db), clean checkout
+     - +0.23
+     - 0.00
+     -
+     -
+     -
+     - 1,635 s at a load near 15
+   * - c5
+     - cb96c56
+     - clock tree
+     - -0.03
+     - -0.03
+     - +0.07
+     -
+     -
+     - 87,185 instances, 534 balancing buffers, tap means 2.192 to 2.332 ns; 765 s
+   * - g4
+     - cb96c56
+     - global route with repair
+     - -0.86
+     - -13.11
+     - -0.02
+     - 0
+     -
+     - -3.96 ns before repair; 0 antenna nets on the global routes; 3,060 s
+   * - r4
+     - cb96c56
+     - detailed route with antenna repair
+     -
+     -
+     -
+     -
+     - 0
+     - 98 antenna violations left; 7,404 s at a load near 20
+   * - f5
+     - cb96c56
+     - final views and the whole sign-off run
+     - -1.609
+     - -106.5
+     - +0.007
+     -
+     - 0 (sign-off DRC and LVS pass)
+     - sign-off: 366 setup endpoints, 46 slew and 40 capacitance pins, 98 antenna nets, rtl fails; final stage -1.07 ns, TNS -29.38 ns; 188 s
+   * - p19
+     - cb96c56
+     - placement, flow a641e7c (fitted layer RC with corner scale, macro-pin ties), clean checkout
+     - -0.65
+     - -84.74
+     -
+     -
+     -
+     - coarse estimator accumulation; 3,694 s at a load near 18
+   * - c6
+     - cb96c56
+     - clock tree with branches moved off the macros
+     - -0.91
+     - -130.19
+     - +0.07
+     -
+     -
+     - 89,617 instances, 466 balancing buffers, tap means 2.222 to 2.359 ns; 500 s
+   * - g5
+     - cb96c56
+     - global route (failed, EST-0104 after tap balancing on the global routes)
+     - -7.97
+     - -618.51
+     - -0.35
+     -
+     -
+     - before repair; taps balanced to 2.990 to 3.185 ns
+   * - g6
+     - cb96c56
+     - global route without the balancing (flow cf59d7e; failed the bar of -1.5 ns)
+     - -1.82
+     - -87.73
+     - -0.05
+     - 0
+     -
+     - CORDIC ``y[14]`` to ``y[8]``, an ``o21ai_1`` driving 133 fF; tap means 2.528 to 3.274 ns on the global routes
+   * - p20
+     - 8ea2b50
+     - placement (trial K6, flow 4f51712)
+     - +0.26
+     - 0.00
+     -
+     -
+     -
+     - 148,140 cells, starting utilization 52.17%; 503 s
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
 f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15),
-``placement_split.rst`` (p16 and p17), ``views.rst`` (v1).
+``placement_split.rst`` (p16 and p17), ``views.rst`` (v1), ``fourth_pass.rst``
+(p18 to f5, p19 to g6, p20 and trials K1 to K6).

@@ -9,44 +9,46 @@ AHB-Lite register port on a 100 MHz fabric clock (`clk_fab`), eight 256x48 LTF
 buffers and one 256x32 reference store.
 
 The block is **not signed off**. The RTL was frozen at commit 04b6c82 with the
-outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed once
-since, at commit cb96c56, for the setup misses of the third pass (specification,
-section Changes after the freeze). The changed RTL has been placed (runs p14 and
-p15) but not yet routed, so the layout figures below are those of the frozen
-RTL. The third pass
-(`runs/third_pass.rst`) rebuilt the block
-from a clean checkout to the GDS in 2 h 48 min of stages and ran the own checks
-and the whole sign-off run on it in both modes at every corner (runs p12 to f3).
-Routing, LVS, the kit's main DRC rules, gate-level simulation, `rtl`, `equiv`,
-crossings, power and IR drop pass there. Setup misses by 1.518 ns at the slow
-corner, hold by up to 44 ps, and slew, capacitance, antenna and clock-tree
-figures miss too. Every check that is not met stands in `signoff/pending` with
-its figure. The flat block has one level, so flat timing across a hierarchy does
-not apply. A stage that repairs the routed block on its own extraction
-(`make eco`, `runs/routed_repair.rst`) ran to the end once (run e4), but its
-rerouting cut the clock port net and moved the trunk's arrivals, so it is not yet
-in the chain to the final views and run f3 stays the state of record.
+outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed since
+for setup misses (specification, section Changes after the freeze): at commit
+cb96c56, and once more at commit 8ea2b50, which is placed (run p20) but not
+routed. The state of record is run f5 of the fourth pass
+(`runs/fourth_pass.rst`): RTL cb96c56 taken from a clean checkout through the
+third pass's flow (commit 13977db) to the GDS, with the own checks and the whole
+sign-off run in both modes at every corner. Routing, LVS, the kit's main DRC
+rules, gate-level simulation, `equiv`, crossings, hold, power and IR drop pass
+there. Setup misses by 1.609 ns at the slow corner, slew, capacitance, antenna
+and clock-tree figures miss too, and the `rtl` check fails on registers that it
+cannot pair (see open items). Every check that is not met
+stands in `signoff/pending` with its figure. The flow was then changed for the
+causes that run f3 showed (layer RC fitted to the extraction with sign-off's
+corner scale, trunk branches off the SRAMs, a tie cell for each macro pin, slew
+repair with margin). With those estimates the same RTL missed the global-route
+bar of -1.5 ns (run g6, -1.82 ns), which the RTL change of 8ea2b50 answers at
+placement. The flat block has one level, so flat timing across a hierarchy does
+not apply. The repair stage on the extracted routes (`make eco`) is not yet in
+the chain to the final views.
 
-![Routed layout of run f3](runs/third_pass.png)
+![Routed layout of run f5](runs/fourth_pass.png)
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run --only bench`, `test=workload` |
-| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass, about 45 s with the build | same |
-| Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 on RTL cb96c56 (three survivors, see below) | `signoff run --only mutants` |
-| Starting utilization | 52% | 52.01% on RTL cb96c56 (51.88% on the frozen RTL, run p8; die 2,736.72 x 1,368.36 µm) | `make check-utilization`, run p15 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.23 ns, TNS 0.00 ns on RTL cb96c56 (-0.45 ns on the frozen RTL, run p11) | `make place`, runs p15 and p16 |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.924 ns, 0.715 ns extracted (2.248 ns, 0.279 ns on the tree's own estimate in run c1) | `make clock-report`, run f3 |
-| Setup and hold, both modes, 5% OCV | no violation | not met: `func` setup -1.518 ns (slow), hold -0.044 ns (fast); `shift` hold -0.044 ns (fast) | whole `signoff` run on f3 |
-| Static IR drop | 3% per rail | 0.080% (VSS), 0.062% (VDD), with ideal supplies on the TopMetal1 pins | whole `signoff` run on f3 |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met on Metal2: -13.8%; Metal3 +0.1%, Metal4 -9.0%, Metal5 +2.8%, TopMetal1 -6.6% with the fitted layer RC | `make check-wire-cap`, run f3 |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 570 ps worst, 217 ps at the 95th percentile | `make check-slack`, run f3 |
-| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 146,512 cells, 11,318 flip-flops on RTL cb96c56 (142,774 and 11,301 on the frozen RTL, run p10) | `make synth`, run p15 |
+| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run --only bench`, `test=workload`, run f5 |
+| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass, 76 s with the builds at a load near 15 | same |
+| Coverage of lines and branches | 90% | passed | `signoff run --only coverage`, run f5 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run --only mutants`, run f5 and RTL 8ea2b50 |
+| Starting utilization | 52% | 52.01% on RTL cb96c56 (run p18), 52.17% on RTL 8ea2b50 (run p20); die 2,736.72 x 1,368.36 µm | `make check-utilization` |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.26 ns, TNS 0 on RTL 8ea2b50 with the fitted, corner-scaled estimates (run p20); RTL cb96c56 read -0.65 ns with them (run p19) and +0.23 ns with the nominal ones (run p18) | `make place` |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.822 ns, 0.627 ns extracted | `make clock-report`, run f5 |
+| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -1.609 ns at the slow corner, 366 endpoints; hold met in both modes at every corner | whole `signoff` run on f5 |
+| Static IR drop | 3% per rail | passed, with ideal supplies on the TopMetal1 pins | whole `signoff` run on f5 |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met with the third pass's layer RC: Metal4 -11.8%, TopMetal1 +13.0%; Metal2 -9.8%, Metal3 -3.3%, Metal5 +2.5%. The layer RC now in the flow is fitted to run f3 and not yet measured on a routed run | `make check-wire-cap`, run f5 |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 710 ps worst, 360 ps at the 95th percentile | `make check-slack`, run f5 |
+| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 146,512 cells, 11,318 flip-flops on RTL cb96c56; 148,140 cells on RTL 8ea2b50 (run p20) | `make synth` |
 
-Figures come from RTL commit 04b6c82 unless they name cb96c56. Each names its run, and the records in
+Figures come from run f5 (RTL cb96c56, flow commit 13977db) unless they name another run. Each names its run, and the records in
 `runs/` say which flow made it. The cell count is more than twice the
 plan's estimate. The result tables, allocation tables and coarse sums that the
 architecture keeps in flip-flops (11,301 scan registers), and 29 real multipliers
@@ -88,42 +90,40 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
 
 ## Open items
 
-- Setup misses by 1.518 ns at the slow corner (720 endpoints, run f3). The worst
-  path is the coarse estimator's step sum, where 0.51 ns of the loss is skew
-  between two taps and 1.04 ns is one `xnor2_1` driving 99.5 fF. The CORDIC's
-  rotation step, the lanes' shared product and the register read mux follow. A
-  trial RTL change to the CORDIC and the step sum gained 0.7 ns at placement but
-  nothing at global route, where other paths took over, so it is not in the RTL.
-  A second trial (run p13), with carry-save sums in the coarse estimator and
-  copies of late control registers, left only the CORDIC's double
-  micro-rotation negative at placement (-0.56 ns). With parallel prefix adders
-  in the CORDIC as well placement reads +0.26 ns (run p14), bit-exact at 2,537
-  cycles, and these changes are now in the RTL (cb96c56; +0.23 ns in run p15). Whether they hold after
-  the tree, routing and extraction is not measured yet.
-- The taps are balanced on placement estimates, and the routed trunk does not
-  follow them. On the extracted routes the slow corner's insertion delay is
-  2.924 ns and skew 0.715 ns (limits 2.7 and 0.6), and one clock pin has 220 ps
-  of slew at typical (limit 150). The tap means spread over 2.264 to 2.959 ns,
-  and one trunk net, `clock_trunk_2_2_net`, carries 306 fF where a reroute gave
-  186 fF (run f3 against run f4).
+- Setup misses by 1.609 ns at the slow corner in run f5 (366 endpoints), on the
+  CORDIC's angle unit (``exponent`` to ``y``). The same RTL with the fitted,
+  corner-scaled estimates missed the global-route bar (run g6, -1.82 ns), where
+  one ``o21ai_1`` drives 133 fF in the angle unit and 0.34 ns of tap skew is
+  left. The coarse estimator's accumulation, the worst placed path with those
+  estimates, is now a pair of prefix adders (RTL 8ea2b50, run p20: +0.26 ns).
+  Neither is routed yet.
+- The `rtl` check fails on run f5: 2,616 RTL registers have no partner in the
+  final netlist, 2,268 of them the result-table entries that RTL cb96c56 selects
+  per entry, and 547 next states differ downstream of them. `equiv` and the
+  gate-level simulations pass on the same netlist. The cause is not traced yet.
+- The taps are balanced on the tree stage's estimate. On the extracted routes of
+  run f5 the slow corner's insertion delay is 2.822 ns and skew 0.627 ns (limits
+  2.7 and 0.6), and six clock pins have up to 229 ps of slew at typical (limit
+  150). The trunk branches that crossed the SRAM columns now run beside them
+  (run g6), and balancing again on the global routes is in the flow from commit
+  cb1460a, after it stopped the stage on EST-0104 in run g5 (trial K5). Neither
+  has extracted figures yet.
 - The repair stage on the extracted routes (`make eco`) is not in the chain to
   the final views. In run e4 its detailed routing rerouted trunk nets that it
-  never touched, moving the taps it had just balanced, and cut `clk_core` at the
-  port pin, which the final stage's extraction then stopped on. Its repairs time
-  every changed net without its wire, so its slew buffers and hold repair were
-  misjudged: own extraction of f4 reads setup -3.088 ns and hold -0.29 ns.
-- Hold misses by up to 44 ps at the fast corner on SRAM data inputs and fit-lane
-  scan inputs (43 endpoints in `func`, 38 in `shift`).
-- 79 pins exceed the slew limit and 38 the capacitance limit at the slow corner
-  (run f3), on long nets that the repairs at global route left.
-- 84 nets break the antenna ratio on the detailed routes, though the repair on
-  the global routes left none (run g3).
-- Global routing now clears its overflow in one round with reserves of 0.3, 0.15
-  and 0.05 (run g3, 2,351 s with repair), but detailed routing takes 5,289 s,
-  most of it on Metal2 markers.
-- The layer capacitance of the estimates is within 10% of extraction on every
-  layer but Metal2 (-13.8%). Global-route slack differs from sign-off by up to
-  570 ps, and the stage margins are below the measured slack loss.
+  never touched and cut `clk_core` at the port pin, and its repairs timed every
+  changed net without its wire.
+- 46 pins exceed the slew limit and 40 the capacitance limit at the slow corner
+  (run f5). The global-route stage now repairs with 20% margin, not yet routed.
+- 98 nets break the antenna ratio on the detailed routes (run f5), though the
+  repair on the global routes left none. The SRAM tie nets, the worst in run f3,
+  now have a tie cell at each pin.
+- Detailed routing took 7,404 s in run r4 at a load near 20, most of it on
+  Metal2 markers.
+- The estimates' layer resistance and capacitance are now fitted to run f3's
+  extraction and carry sign-off's corner scale; they have not been measured
+  against a routed run. With the third pass's values, run f5 misses the 10%
+  capacitance target on Metal4 and TopMetal1, global-route slack differs from
+  sign-off by up to 710 ps, and the stage margins are below the measured loss.
 - The Liberty models of the hand-off views carry no OCV derate, because
   `write_timing_model` leaves it out. On run f3's database their setup and hold
   are up to 0.27 ns optimistic at the slow corner (run v1, `runs/views.rst`), and
