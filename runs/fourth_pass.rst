@@ -235,6 +235,7 @@ What was not run
 
 The changed flow was not routed, so the fitted layer RC, the corner scale in the
 own checks, the tie cell at each macro pin and the slew repair margin have no
-extracted figures yet. ``make views`` was not run on f5. The repair stage on
-the extracted routes stayed out of the chain.
+extracted figures yet. The hand-off views of f5 were built and checked
+afterwards (run v2, ``runs/views.rst``). The repair stage on the extracted
+routes stayed out of the chain.
 

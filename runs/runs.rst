@@ -427,11 +427,20 @@ global route. Hold is at the fast corner.
      -
      -
      - 148,140 cells, starting utilization 52.17%; 503 s
+   * - v2
+     - cb96c56
+     - hand-off views and their check on the final database of f5
+     -
+     -
+     -
+     -
+     -
+     - check passes at every corner; clock-to-output +17 to +45 ps against the block's own
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
 f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3, p12,
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15),
-``placement_split.rst`` (p16 and p17), ``views.rst`` (v1), ``fourth_pass.rst``
+``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K6).

@@ -146,6 +146,17 @@ every clock-to-output is the slow corner's.
 At two threads on a shared machine, ``make views`` took 691 s (about 70 s for each
 SDC or model session) and ``make check-views`` 440 s.
 
+Run v2: the views of run f5
+---------------------------
+
+``make views check-views BACKEND_THREADS=2 FINAL_DIR=...`` on run f5's final
+folder (RTL cb96c56) built every view, and the check passed at all three
+corners: no setup, hold or clock-tree figure of a model differs from the block's
+own without derates by more than 5 ps. Clock-to-output is 41 to 45 ps later in
+the slow model than in the block's own timing, 26 to 29 ps at typical and 17 to
+19 ps at fast. The 5% OCV gap that the models leave out reaches -0.198 ns on
+``scan_in`` setup and -0.158 ns on ``tone_data`` hold at the slow corner.
+
 What was not checked
 --------------------
 
