@@ -810,8 +810,14 @@ measured arrival, and a Liberty model of the ``func`` mode at each corner. There
 is no model of the ``shift`` mode. The models come from OpenROAD's
 ``write_timing_model``, which leaves out the 5% OCV derate. Their setup and hold
 are therefore optimistic by 5% of the data and clock paths behind them, up to
-0.27 ns for setup and 0.18 ns for hold at the slow corner on run f3's database,
+0.26 ns for setup and 0.20 ns for hold at the slow corner on run f5's database,
 and you must add that margin where you time the block by its model. Their
-clock-to-output is one nominal figure, 19 to 46 ps later than the block's own
+clock-to-output is one nominal figure, 15 to 49 ps later than the block's own
 nominal arrival on the same database, so your own cell derate must apply to
 those arcs.
+
+On run f5 the core clock reaches the registers 2.102 to 2.872 ns after the
+``clk_core`` port at the slow corner in the model's clock tree, and the own clock
+report reads an insertion delay of 2.822 ns with 0.627 ns of skew at the slow
+corner, 1.964 and 0.506 ns at typical and 1.465 and 0.429 ns at fast. These miss
+the 2.7 ns and 0.6 ns limits at the slow corner and are not signed off.

@@ -435,7 +435,7 @@ global route. Hold is at the fast corner.
      -
      -
      -
-     - check passes at every corner; clock-to-output +17 to +45 ps against the block's own
+     - check passes at every corner; clock-to-output +15 to +49 ps against the block's own
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on

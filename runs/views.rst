@@ -152,10 +152,11 @@ Run v2: the views of run f5
 ``make views check-views BACKEND_THREADS=2 FINAL_DIR=...`` on run f5's final
 folder (RTL cb96c56) built every view, and the check passed at all three
 corners: no setup, hold or clock-tree figure of a model differs from the block's
-own without derates by more than 5 ps. Clock-to-output is 41 to 45 ps later in
-the slow model than in the block's own timing, 26 to 29 ps at typical and 17 to
-19 ps at fast. The 5% OCV gap that the models leave out reaches -0.198 ns on
-``scan_in`` setup and -0.158 ns on ``tone_data`` hold at the slow corner.
+own without derates by more than 5 ps. Clock-to-output is 34 to 49 ps later in
+the slow model than in the block's own timing, 23 to 31 ps at typical and 15 to
+20 ps at fast. The 5% OCV gap that the models leave out reaches 0.256 ns on
+``res_ready`` setup and 0.198 ns on ``scan_in`` hold at the slow corner, and
+0.161 and 0.106 ns of setup at typical and fast.
 
 What was not checked
 --------------------
