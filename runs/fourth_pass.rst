@@ -93,6 +93,17 @@ Trials
        run g5), whether inside an incremental route or after it; estimating the
        parasitics from placement and then from the global routes again let it
        run.
+   * - K7
+     - The tree and global-route stages of flow commit cb1460a (taps balanced
+       again on the global routes) on run p20's placement, at four threads
+     - Tree stage WNS -0.46 ns (run c6: -0.91 ns). First global routes -6.49 ns
+       (g6: -7.97 ns). The balancing on the global routes ran two rounds (spread
+       1.022 ns, 726 buffers added and 5 removed, then 2 added and 93 removed)
+       and the setup repair after it ran without EST-0104. The tap means then lie
+       at 3.321 to 3.535 ns on the global routes, above the 2.7 ns insertion
+       limit, where the latest tap sets the target. After repair: WNS -1.24 ns,
+       TNS -27.81 ns, hold -0.03 ns, no overflow and no antenna net on the
+       global routes, inside the bar of -1.5 ns; 3,774 s at four threads.
    * - K6 (run p20)
      - The coarse estimator's 28-bit accumulation as two prefix adders, placed
        with the flow of commit 4f51712

@@ -436,6 +436,15 @@ global route. Hold is at the fast corner.
      -
      -
      - check passes at every corner; clock-to-output +15 to +49 ps against the block's own
+   * - K7
+     - 8ea2b50
+     - tree and global route of flow cb1460a on p20's placement (trial, four threads)
+     - -1.24
+     - -27.81
+     - -0.03
+     - 0
+     -
+     - tree -0.46 ns; taps balanced on the global routes to 3.321 to 3.535 ns; 3,774 s for global route
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -443,4 +452,4 @@ f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
-(p18 to f5, p19 to g6, p20 and trials K1 to K6).
+(p18 to f5, p19 to g6, p20 and trials K1 to K7).

@@ -106,8 +106,10 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   2.7 and 0.6), and six clock pins have up to 229 ps of slew at typical (limit
   150). The trunk branches that crossed the SRAM columns now run beside them
   (run g6), and balancing again on the global routes is in the flow from commit
-  cb1460a, after it stopped the stage on EST-0104 in run g5 (trial K5). Neither
-  has extracted figures yet.
+  cb1460a, after it stopped the stage on EST-0104 in run g5 (trial K5). In trial
+  K7 it ran, but it balanced the taps to 3.32 to 3.54 ns on the global routes,
+  over the 2.7 ns limit, so the tree's insertion delay itself must come down.
+  Neither has extracted figures yet.
 - The repair stage on the extracted routes (`make eco`) is not in the chain to
   the final views. In run e4 its detailed routing rerouted trunk nets that it
   never touched and cut `clk_core` at the port pin, and its repairs timed every
