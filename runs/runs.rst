@@ -445,6 +445,51 @@ global route. Hold is at the fast corner.
      - 0
      -
      - tree -0.46 ns; taps balanced on the global routes to 3.321 to 3.535 ns; 3,774 s for global route
+   * - p21
+     - 8ea2b50
+     - placement, clean checkout of c6cc98c (``make signoff``)
+     - +0.26
+     - 0.00
+     -
+     -
+     -
+     - repeats p20; 105 s global placement, 78 s repair
+   * - c7
+     - 8ea2b50
+     - clock tree
+     - -0.46
+     - -0.84
+     - +0.07
+     -
+     -
+     - tap means 2.374 to 2.501 ns on the tree's estimate; 2,617 hold buffers; 101 s
+   * - g7
+     - 8ea2b50
+     - global route
+     - -1.24
+     - -27.81
+     - -0.03
+     - 0
+     -
+     - repeats K7; taps balanced to 3.321 to 3.535 ns; 749 s at eight threads
+   * - r5
+     - 8ea2b50
+     - detailed route, stopped by the end of the session
+     -
+     -
+     -
+     -
+     - 431
+     - markers after 16 passes, 448 of 574 on Metal2 below the north pin channel
+   * - K8
+     - 8ea2b50
+     - ``rtl`` check alone on g7's database and on the synthesized one
+     -
+     -
+     -
+     -
+     -
+     - 44 RTL registers without a partner, each a bit that synthesis removes as redundant
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -452,4 +497,5 @@ f1), ``second_pass.rst`` (p10, c2, g2, p11 and trial a1), ``third_pass.rst`` (c3
 c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
-(p18 to f5, p19 to g6, p20 and trials K1 to K7).
+(p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
+(p21, c7, g7, r5 and trial K8).

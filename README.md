@@ -27,7 +27,10 @@ repair with margin). With those estimates the same RTL missed the global-route
 bar of -1.5 ns (run g6, -1.82 ns), which the RTL change of 8ea2b50 answers at
 placement. The flat block has one level, so flat timing across a hierarchy does
 not apply. The repair stage on the extracted routes (`make eco`) is not yet in
-the chain to the final views.
+the chain to the final views. A fifth pass, `make signoff` from a clean
+checkout of commit c6cc98c (`runs/fifth_pass.rst`), repeated runs p20 and K7
+exactly up to the global routes (WNS -1.24 ns) and ended in detailed routing
+with the session, so it has no sign-off figures.
 
 ![Routed layout of run f5](runs/fourth_pass.png)
 
@@ -100,7 +103,10 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
 - The `rtl` check fails on run f5: 2,616 RTL registers have no partner in the
   final netlist, 2,268 of them the result-table entries that RTL cb96c56 selects
   per entry, and 547 next states differ downstream of them. `equiv` and the
-  gate-level simulations pass on the same netlist. The cause is not traced yet.
+  gate-level simulations pass on the same netlist. Trial K8 traced the cause to
+  44 register bits that the RTL holds and synthesis removes as redundant (sign
+  bits that a product never needs, and values held in two registers), which
+  every register that reads them then inherits (`runs/fifth_pass.rst`).
 - The taps are balanced on the tree stage's estimate. On the extracted routes of
   run f5 the slow corner's insertion delay is 2.822 ns and skew 0.627 ns (limits
   2.7 and 0.6), and six clock pins have up to 229 ps of slew at typical (limit
@@ -120,7 +126,9 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   repair on the global routes left none. The SRAM tie nets, the worst in run f3,
   now have a tie cell at each pin.
 - Detailed routing took 7,404 s in run r4 at a load near 20, most of it on
-  Metal2 markers.
+  Metal2 markers. In run r5 it had 431 markers left after 16 passes and over
+  8,000 s, nearly all of them on Metal2 in one area below the north pin
+  channel, where the register block sits.
 - The estimates' layer resistance and capacitance are now fitted to run f3's
   extraction and carry sign-off's corner scale; they have not been measured
   against a routed run. With the third pass's values, run f5 misses the 10%
