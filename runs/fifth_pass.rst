@@ -108,8 +108,9 @@ result-table entries through the enable that ``result_bank`` and
 ``result_user`` drive, ``fit.combiner.previous`` and the rest) then differs.
 ``equiv``, which compares two netlists, and the gate-level simulations, which
 start from reset, are not affected. The cause lies in the RTL, which holds
-these registers wider or twice, so the RTL is changed to hold each value once at
-its needed width (specification, section Changes after the freeze).
+these registers wider or twice. The fix is an RTL change that holds each value
+once, at its needed width. That change is not in the RTL of this pass and has
+not been run through the bench, the rtl check or the flow.
 
 Not run
 -------
