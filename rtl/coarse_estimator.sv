@@ -68,22 +68,23 @@ module coarse_estimator (
   logic signed [11:0] current_real [2];
   logic signed [11:0] current_imag [2];
   logic signed [12:0] current_sum [2];
-  logic signed [12:0] current_difference [2];
+  logic signed [12:0] input_difference [2];
+  logic        [12:1] current_difference [2];
   logic               previous_clk;
   logic signed [11:0] previous_real [2];
   logic signed [12:0] previous_sum [2];
-  logic signed [12:0] previous_difference [2];
+  logic        [12:1] previous_difference [2];
 
   // Partial products
   logic               partial_valid;
   logic               partial_bank;
   logic [4:0]         partial_user;
   logic signed [18:0] shared_high [2];
-  logic signed [18:0] shared_low [2];
+  logic signed [17:0] shared_low [2];
   logic signed [18:0] real_high [2];
-  logic signed [18:0] real_low [2];
+  logic signed [17:0] real_low [2];
   logic signed [18:0] imag_high [2];
-  logic signed [18:0] imag_low [2];
+  logic signed [17:0] imag_low [2];
   logic        [26:0] real_terms [2][5];
   logic        [26:0] imag_terms [2][5];
   logic signed [26:0] product_real [2];
@@ -130,6 +131,11 @@ module coarse_estimator (
   assign input_real[1] = cal_x1[23:12];
   assign input_imag[1] = cal_x1[11:0];
 
+  // Form the differences
+  // Bit 0 of a difference equals bit 0 of the sum, so only the sum holds it.
+  assign input_difference[0] = 13'(input_real[0]) - 13'(input_imag[0]);
+  assign input_difference[1] = 13'(input_real[1]) - 13'(input_imag[1]);
+
   // Register the tone with its pre-additions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -146,7 +152,7 @@ module coarse_estimator (
       current_real[a] <= input_real[a];
       current_imag[a] <= input_imag[a];
       current_sum[a] <= 13'(input_real[a]) + 13'(input_imag[a]);
-      current_difference[a] <= 13'(input_real[a]) - 13'(input_imag[a]);
+      current_difference[a] <= input_difference[a][12:1];
     end
   end
 
@@ -168,13 +174,13 @@ module coarse_estimator (
 
   // Multiply by the upper seven and lower six bits of each pre-added term
   // x * conj(p) takes three products: shared = pI (xI + xQ), real = shared - xQ (pI - pQ),
-  // imaginary = shared - xI (pI + pQ).
+  // imaginary = shared - xI (pI + pQ). A product with the lower six bits fits in 18 bits.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       shared_high[a] <= previous_real[a] * $signed(current_sum[a][12:6]);
       shared_low[a] <= previous_real[a] * $signed({1'b0, current_sum[a][5:0]});
       real_high[a] <= current_imag[a] * $signed(previous_difference[a][12:6]);
-      real_low[a] <= current_imag[a] * $signed({1'b0, previous_difference[a][5:0]});
+      real_low[a] <= current_imag[a] * $signed({1'b0, previous_difference[a][5:1], previous_sum[a][0]});
       imag_high[a] <= current_real[a] * $signed(previous_sum[a][12:6]);
       imag_low[a] <= current_real[a] * $signed({1'b0, previous_sum[a][5:0]});
     end

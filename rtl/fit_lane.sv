@@ -70,7 +70,7 @@ module fit_lane (
   logic                     rotate_clear;
   logic                     rotate_end;
   logic signed        [9:0] rotation_cos [2];
-  logic signed       [10:0] rotation_negative_sum [2];
+  logic             [10:1] rotation_negative_sum [2];
   logic signed       [10:0] rotation_difference [2];
   logic        [3:0] [47:0] frame_samples;
   logic        [3:0] [47:0] transport;
@@ -240,7 +240,8 @@ module fit_lane (
   end
 
   // Register the phasor terms
-  // The table holds the sum and difference terms, so that no adder follows its lookup.
+  // The table holds the sum and difference terms, so that no adder follows its lookup. Bit 0 of
+  // the negative sum equals bit 0 of the difference, so only the difference holds it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate_valid <= 1'b0;
@@ -251,10 +252,10 @@ module fit_lane (
 
   always_ff @(posedge gated_clock) begin
     rotation_cos[0] <= cos0;
-    rotation_negative_sum[0] <= negative_sum0;
+    rotation_negative_sum[0] <= negative_sum0[10:1];
     rotation_difference[0] <= difference0;
     rotation_cos[1] <= cos1;
-    rotation_negative_sum[1] <= negative_sum1;
+    rotation_negative_sum[1] <= negative_sum1[10:1];
     rotation_difference[1] <= difference1;
     rotate_sample <= index_sample;
     rotate_use <= index_use;
@@ -303,7 +304,7 @@ module fit_lane (
   always_ff @(posedge gated_clock) begin
     for (int n = 0; n < 2; n++) begin
       shared_product[n] <= rotation_cos[n] * transport_sum[n];
-      imag_product[n] <= sample_i[n] * rotation_negative_sum[n];
+      imag_product[n] <= sample_i[n] * $signed({rotation_negative_sum[n], rotation_difference[n][0]});
       real_product[n] <= sample_q[n] * rotation_difference[n];
     end
     multiply_sample <= rotate_sample;
