@@ -19,7 +19,6 @@ module fit_combiner #(
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
 
   logic                    pending;
-  logic              [5:0] segment_total;
   logic              [5:0] segment;
   logic    [LANE_BITS-1:0] lane;
   logic        [LANES-1:0] ready;
@@ -37,13 +36,14 @@ module fit_combiner #(
   logic signed      [13:0] left_q;
   logic signed      [13:0] right_i;
   logic signed      [13:0] right_q;
+  logic signed      [14:0] right_negative_sum;
 
   logic                    operand_valid;
   logic                    operand_timing;
   logic signed      [13:0] operand_right_i;
   logic signed      [14:0] operand_left_sum;
   logic signed      [13:0] operand_left_i;
-  logic signed      [14:0] operand_right_negative_sum;
+  logic             [14:1] operand_right_negative_sum;
   logic signed      [13:0] operand_left_q;
   logic signed      [14:0] operand_right_difference;
 
@@ -53,11 +53,11 @@ module fit_combiner #(
   logic                    partial_timing;
   logic                    partial_last;
   logic signed      [21:0] shared_high;
-  logic signed      [21:0] shared_low;
+  logic signed      [20:0] shared_low;
   logic signed      [21:0] imag_high;
-  logic signed      [21:0] imag_low;
+  logic signed      [20:0] imag_low;
   logic signed      [21:0] real_high;
-  logic signed      [21:0] real_low;
+  logic signed      [20:0] real_low;
 
   logic                    product_valid;
   logic                    product_timing;
@@ -76,9 +76,9 @@ module fit_combiner #(
 
   // Take the segments in order, one lane after the other
   assign available = ready | lane_done;
-  assign issue = pending && (segment != segment_total) && available[lane];
+  assign issue = pending && (segment != segment_count) && available[lane];
   assign last_operation = (segment == 6'd0) ? (operation == 3'd1) : (operation == 3'd5);
-  assign last_segment = (segment + 6'd1 == segment_total);
+  assign last_segment = (segment + 6'd1 == segment_count);
   assign current = lane_sums[lane];
 
   always_comb begin
@@ -89,7 +89,6 @@ module fit_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      segment_total <= '0;
       segment <= '0;
       lane <= '0;
       ready <= '0;
@@ -99,7 +98,6 @@ module fit_combiner #(
       pass_done <= 1'b0;
       if (pass_start) begin
         pending <= 1'b1;
-        segment_total <= segment_count;
         segment <= '0;
         lane <= '0;
         ready <= '0;
@@ -113,7 +111,7 @@ module fit_combiner #(
         end else if (issue) begin
           operation <= operation + 3'd1;
         end
-        if ((pending && segment_total == 6'd0) || (product_valid && product_last)) begin
+        if ((pending && segment_count == 6'd0) || (product_valid && product_last)) begin
           pending <= 1'b0;
           pass_done <= 1'b1;
         end
@@ -146,7 +144,10 @@ module fit_combiner #(
   end
 
   // Form the pre-additions
-  // Segment sums stay within +-4700, so the 15-bit pre-additions cannot overflow.
+  // Segment sums stay within +-4700, so the 15-bit pre-additions cannot overflow. Bit 0 of the
+  // negative sum equals bit 0 of the difference, so only the difference holds it.
+  assign right_negative_sum = -15'(right_q) - 15'(right_i);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -165,21 +166,22 @@ module fit_combiner #(
     operand_right_i <= right_i;
     operand_left_sum <= 15'(left_i) + 15'(left_q);
     operand_left_i <= left_i;
-    operand_right_negative_sum <= -15'(right_q) - 15'(right_i);
+    operand_right_negative_sum <= right_negative_sum[14:1];
     operand_left_q <= left_q;
     operand_right_difference <= 15'(right_i) - 15'(right_q);
   end
 
   // Multiply left by the conjugate of right with three products
   // Each product is split at bit 7 of its 15-bit factor and summed a cycle later, to keep the
-  // multiplier out of the cycle that adds the halves.
+  // multiplier out of the cycle that adds the halves. A product with the lower seven bits fits
+  // in 21 bits.
   always_ff @(posedge clk) begin
     partial_timing <= operand_timing;
     partial_last <= operand_last;
     shared_high <= operand_right_i * $signed(operand_left_sum[14:7]);
     shared_low <= operand_right_i * $signed({1'b0, operand_left_sum[6:0]});
     imag_high <= operand_left_i * $signed(operand_right_negative_sum[14:7]);
-    imag_low <= operand_left_i * $signed({1'b0, operand_right_negative_sum[6:0]});
+    imag_low <= operand_left_i * $signed({1'b0, operand_right_negative_sum[6:1], operand_right_difference[0]});
     real_high <= operand_left_q * $signed(operand_right_difference[14:7]);
     real_low <= operand_left_q * $signed({1'b0, operand_right_difference[6:0]});
   end

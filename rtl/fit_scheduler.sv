@@ -75,13 +75,17 @@ module fit_scheduler #(
   logic                     push;
   logic                     pop;
 
+  // Keep the binary state code, because synthesis would otherwise recode it one-hot and its
+  // state registers would no longer pair with those of the RTL
+  (* fsm_encoding = "none" *)
   state_t                   state;
   logic                     second_pass;
   logic               [4:0] user;
   logic               [4:0] user_count;
   logic               [7:0] base;
-  logic signed        [9:0] first_tone;
-  logic               [5:0] segments;
+  logic signed        [8:0] first_tone;
+  logic               [4:0] segments;
+  logic               [5:0] segment_total;
   logic                     fifo_room;
   logic                     user_start;
   logic                     second_start;
@@ -97,8 +101,8 @@ module fit_scheduler #(
   logic signed        [9:0] unit_first_tone;
   logic               [5:0] unit_segments;
   logic               [7:0] next_base;
-  logic signed        [9:0] next_first_tone;
-  logic               [5:0] next_segments;
+  logic signed        [8:0] next_first_tone;
+  logic               [4:0] next_segments;
   logic                     next_gap;
   logic              [15:0] next_ramp;
 
@@ -292,6 +296,9 @@ module fit_scheduler #(
   end
 
   // Hold the user being fitted
+  // Every RU starts between tones -244 and 218, so nine bits hold the first tone. The segment
+  // count leaves out bit 5, which is set only for the 37 segments of the 484-tone RU, the only
+  // odd count, and so equals bit 0.
   always_ff @(posedge clk) begin
     if (user_start) begin
       base <= next_base;
@@ -300,6 +307,9 @@ module fit_scheduler #(
       dc_gap <= next_gap;
     end
   end
+
+  // Restore bit 5 of the count
+  assign segment_total = {segments[0], segments};
 
   // Update the ramp and CFO phase
   // The timing angle is scaled by 5041 as 71 times 71, each step a shift and add.
@@ -358,11 +368,11 @@ module fit_scheduler #(
   always_ff @(posedge clk) begin
     if (product_start && prepare_state == PREPARE_ANGLE_WAIT) begin
       product_ramp <= cordic_angle;
-      product_tone <= next_first_tone;
+      product_tone <= 10'(next_first_tone);
       product <= '0;
     end else if (product_start) begin
       product_ramp <= ramp;
-      product_tone <= first_tone;
+      product_tone <= 10'(first_tone);
       product <= '0;
     end else if (product_count == 3'd5) begin
       product <= (product << 2) + low_term - high_term;
@@ -424,8 +434,8 @@ module fit_scheduler #(
     end
     if (prepare_state == PREPARE_LOOKUP) begin
       next_base <= entry_base;
-      next_first_tone <= unit_first_tone;
-      next_segments <= unit_valid ? unit_segments : 6'd0;
+      next_first_tone <= unit_first_tone[8:0];
+      next_segments <= unit_valid ? unit_segments[4:0] : 5'd0;
       next_gap <= unit_valid && entry_size == 3'd4;
     end
     if (prepare_state == PREPARE_ANGLE_WAIT && cordic_done) begin
@@ -494,7 +504,7 @@ module fit_scheduler #(
   // Walk the segments of a pass
   // The DC crossing of the next segment is found when its first tone is loaded, to keep the tone
   // comparison out of the phase sum.
-  assign walk_finished = (walk_segment == segments);
+  assign walk_finished = (walk_segment == segment_total);
   assign walk_even = !walk_segment[0];
   assign plain_tone = walk_tone + (walk_even ? 10'sd12 : 10'sd14);
   assign crossing = walk_crossing;
@@ -534,14 +544,14 @@ module fit_scheduler #(
   always_ff @(posedge clk) begin
     if (user_start) begin
       walk_phase <= product;
-      walk_tone <= next_first_tone;
-      walk_crossing <= spans_dc(next_gap, next_first_tone, 1'b1);
+      walk_tone <= 10'(next_first_tone);
+      walk_crossing <= spans_dc(next_gap, 10'(next_first_tone), 1'b1);
       walk_word <= next_base;
       walk_segment <= '0;
     end else if (second_start) begin
       walk_phase <= product;
-      walk_tone <= first_tone;
-      walk_crossing <= spans_dc(dc_gap, first_tone, 1'b1);
+      walk_tone <= 10'(first_tone);
+      walk_crossing <= spans_dc(dc_gap, 10'(first_tone), 1'b1);
       walk_word <= base;
       walk_segment <= '0;
     end else if (|segment_load) begin
@@ -558,7 +568,7 @@ module fit_scheduler #(
   assign segment_tone = walk_tone;
   assign segment_odd = walk_segment[0];
   assign combine_start = pass_start;
-  assign segment_count = user_start ? next_segments : segments;
+  assign segment_count = segment_total;
 
   // Report each user and the end of the bank
   always_ff @(posedge clk or negedge rst_n) begin
@@ -577,11 +587,13 @@ module fit_scheduler #(
 
   always_ff @(posedge clk) begin
     if (state == CFO_WAIT && cordic_done && second_pass) begin
-      result_bank <= fit_bank;
-      result_user <= user;
       result_data <= {fit_resp_number, fit_bank, user, 1'b0, cordic_exponent, cordic_magnitude,
                       cfo_phase + cordic_angle, ramp};
     end
   end
+
+  // Take the bank and user from their fields of the result
+  assign result_bank = result_data[59];
+  assign result_user = result_data[58:54];
 
 endmodule
