@@ -12,7 +12,6 @@ module ctrl_regs (
   input  logic [31:0]  held_wdata,
   output logic         ack,
   output logic [31:0]  core_rdata,
-  output logic         core_ready,
   output logic         irq_level,
 
   // Ingress
@@ -394,14 +393,6 @@ module ctrl_regs (
         irq_status <= irq_status | {no_alloc, overrun, fit_done | empty_done};
       irq_level <= |(irq_status & irq_enable);
     end
-  end
-
-  // Signal readiness one cycle after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      core_ready <= 1'b0;
-    else
-      core_ready <= 1'b1;
   end
 
   assign status_word = {12'b0, fit_active, rx_active, bank_busy, done_count, 6'b0, any_done, last_bank};

@@ -159,12 +159,10 @@ module tone_ingress (
 
   // Grid stage
   logic                grid_bound;
-  logic                grid_start;
-  logic                grid_read;
   logic signed [9:0]   grid_index;
   logic                grid_symbol;
   logic                grid_on_grid;
-  logic [8:0]          grid_position;
+  logic                grid_odd;
   logic [47:0]         grid_data;
   logic                slot_26_valid;
   logic [4:0]          slot_26;
@@ -427,22 +425,21 @@ module tone_ingress (
   end
 
   // Advance to the grid stage
+  // The read enable, the bind and the read address also serve as this stage's read flag, start
+  // flag and upper position bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid_bound <= 1'b0;
-      grid_start <= 1'b0;
     end else begin
       grid_bound <= bound_tone;
-      grid_start <= start_bind;
     end
   end
 
   always_ff @(posedge clk) begin
-    grid_read <= reference_read;
     grid_index <= arrival_index;
     grid_symbol <= arrival_symbol;
     grid_on_grid <= arrival_on_grid;
-    grid_position <= arrival_grid;
+    grid_odd <= arrival_grid[0];
     grid_data <= arrival_data;
   end
 
@@ -481,16 +478,16 @@ module tone_ingress (
       lookup_start <= 1'b0;
     end else begin
       lookup_bound <= grid_bound;
-      lookup_start <= grid_start;
+      lookup_start <= bind_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_read <= grid_read;
+    lookup_read <= ref_rd_en;
     lookup_index <= grid_index;
     lookup_symbol <= grid_symbol;
     lookup_on_grid <= grid_on_grid;
-    lookup_position <= grid_position;
+    lookup_position <= {ref_rd_addr, grid_odd};
     lookup_data <= grid_data;
     lookup_slot_26_valid <= slot_26_valid;
     lookup_slot_26 <= slot_26;
@@ -769,7 +766,6 @@ module tone_ingress (
   end
 
   always_ff @(posedge clk) begin
-    cal_bank <= partial_bank;
     cal_user <= partial_user;
     cal_pair <= partial_pair;
     cal_x0 <= {saturate(rotated_real[0][23:9]), saturate(rotated_imag[0][23:9])};
@@ -778,6 +774,9 @@ module tone_ingress (
     buf_wr_sym <= partial_symbol;
     buf_wr_addr <= partial_word;
   end
+
+  // Share the write bank with the calibrated tone
+  assign cal_bank = buf_wr_bank;
 
   // Hold the even tone of each pair
   // A response starts from a zero hold, so an odd tone without its even partner

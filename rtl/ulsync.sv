@@ -133,6 +133,11 @@ module ulsync #(
     .rst_sync_n(rst_n)
   );
 
+  // Show the bridge that the core is out of reset
+  // The bridge synchronizes the ingress ready register, which rises one cycle after the core
+  // reset ends.
+  assign core_ready = tone_ready;
+
   // Fabric side
   fab_bridge bridge (
     .clk_fab(clk_fab),
@@ -169,7 +174,6 @@ module ulsync #(
     .held_wdata(held_wdata),
     .ack(ack),
     .core_rdata(core_rdata),
-    .core_ready(core_ready),
     .irq_level(irq_level),
     .alloc_valid(alloc_valid),
     .bank_busy(bank_busy),

@@ -96,7 +96,7 @@ reason = "The acknowledge and the interrupt level enter clk_fab through sync_2ff
 scheme = "synchroniser"
 from = ["ingress.tone_ready"]
 to = ["bridge.core_ready_sync_stage.first_stage"]
-reason = "core_ready enters clk_fab through sync_2ff. Synthesis merges it with the ingress ready register, which has the same reset and input."
+reason = "The ingress ready register, which the bridge takes as core_ready, enters clk_fab through sync_2ff."
 
 [[crossing]]
 scheme = "qualified"
