@@ -33,11 +33,18 @@ for {set level 1} {$level <= $levels} {incr level} {
         }
     }
 }
-proc region_of {inst} {
+proc region_of {inst {within {}}} {
     global boxes levels
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Pull a sink outside the given box to the nearest point inside it
+    if {$within ne ""} {
+        lassign $within x1 y1 x2 y2
+        set x [expr {min(max($x, $x1), $x2)}]
+        set y [expr {min(max($y, $y1), $y2)}]
+    }
     set region 0
     foreach leaf $boxes($levels) {
         lassign $leaf x1 y1 x2 y2
@@ -52,6 +59,8 @@ proc region_of {inst} {
 # that holds all its registers, so the feeder and the gate stand in for trunk buffers they bypass.
 # A gate with many registers restarts the H-tree below it; a smaller one drives a tap for the tree
 # builder through a buffer beside it. Each such tree is balanced with the taps afterwards.
+set own_trunk 256
+set own_share 0.8
 set clock_net [$block findNet clk_core]
 set sinks {}
 set gates {}
@@ -76,6 +85,26 @@ foreach iterm [$clock_net getITerms] {
         if {[lindex $regions 0] >> $shift == [lindex $regions end] >> $shift} break
     }
     set index [expr {[lindex $regions 0] >> ($levels - $level)}]
+
+    # Start a large gate's own trunk in the smallest box that holds most of its registers
+    # The lane gates' registers reach a few cells across the die's middle, which put lane 1's trunk
+    # a level higher, one buffer and 0.2 ns later than lane 0's (run c8). The registers outside the
+    # box join its nearest tap.
+    if {[llength $registers] >= $own_trunk} {
+        set all_regions [lmap load $registers {region_of [$load getInst]}]
+        for {set deeper $levels} {$deeper > $level} {incr deeper -1} {
+            set counts {}
+            foreach region $all_regions {
+                dict incr counts [expr {$region >> ($levels - $deeper)}]
+            }
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+            if {[dict get $counts $best] >= $own_share * [llength $registers]} {
+                set level $deeper
+                set index $best
+                break
+            }
+        }
+    }
     lappend gates [list $inst $level $index $registers]
     if {$level >= 3} {
         lappend required [list [expr {$level - 3}] [expr {$index >> 3}]]
@@ -171,12 +200,14 @@ proc centre {level index} {
 }
 proc build_trunk {prefix top_level top_index sinks {required {}}} {
     global levels node tap_nets trunk_nets taps
+    global boxes
+    set within [lindex $boxes($top_level) $top_index]
     set live {}
     set by_region {}
     set macros {}
     foreach iterm $sinks {
         set inst [$iterm getInst]
-        set region [region_of $inst]
+        set region [region_of $inst $within]
         set bottom $levels
         if {[[$inst getMaster] isBlock]} {
             dict lappend macros $region $iterm
@@ -268,19 +299,20 @@ lappend trunk_nets [[[[lindex $lead end] findITerm X] getNet] getName]
 puts "cts: trunk led from the port in $spans spans"
 
 # Count the clock gates of each box
+# Large gates get feeders of their own, so that no head buffer stands before them.
 set box_gates {}
 foreach gate $gates {
-    lassign $gate gate_inst gate_level gate_index
-    dict incr box_gates $gate_level,$gate_index
+    lassign $gate gate_inst gate_level gate_index gate_registers
+    dict incr box_gates $gate_level,$gate_index[expr {[llength $gate_registers] >= $own_trunk ? ",own" : ""}]
 }
 
 # Place a feeder for the clock gates of each box
 # Above the H-tree the lead buffers count as levels -1, -2 and so on. Liberty's fanout limit of
 # eight binds here too, so a box with more gates gets a head buffer that drives one feeder for
 # every eight gates.
-proc feeder {level index} {
+proc feeder {level index {group ""}} {
     global node lead feeders feeder_loads heads trunk_nets box_gates
-    set box $level,$index
+    set box $level,$index[expr {$group ne "" ? ",$group" : ""}]
     if {[info exists feeders($box)]} {
         set inst [lindex $feeders($box) end]
         if {$feeder_loads([$inst getName]) < 8} {
@@ -301,7 +333,7 @@ proc feeder {level index} {
     } else {
         set feed [[[lindex $lead end+[expr {$above + 1}]] findITerm A] getNet]
     }
-    set name clock_feed_${level}_$index
+    set name clock_feed_${level}_$index[expr {$group ne "" ? "_$group" : ""}]
     if {[dict get $box_gates $box] > 8} {
         if {![info exists heads($box)]} {
             set heads($box) [place_buffer $name {*}$position]
@@ -323,14 +355,14 @@ proc feeder {level index} {
 # Only the largest gated groups, the fit lanes and the bound allocation banks, get an H-tree of
 # their own. The tree builder's own tree over a lane came out about 1 ns later than the region
 # trees, while H-trees below every gate crowded TopMetal1 along the shared box centres.
-set own_trunk 256
 set gate_number 0
 foreach gate $gates {
     lassign $gate inst level index registers
     lassign [centre $level $index] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect [[[feeder $level $index] findITerm X] getNet]
+    set group [expr {[llength $registers] >= $own_trunk ? "own" : ""}]
+    [$inst findITerm CLK] connect [[[feeder $level $index $group] findITerm X] getNet]
     set taps_before [llength $tap_nets]
     if {[llength $registers] >= $own_trunk} {
         set gate_top [build_trunk clock_gate_$gate_number $level $index $registers]
@@ -370,9 +402,13 @@ foreach name $trunk_nets {
 # Liberty's fanout limit of eight binds clock nets too, so a leaf cluster holds eight sinks at most.
 # Only the listed nets get a tree, which keeps the trunk as placed. Dummy loads are left out, since
 # they are inverters outside the clock-tree cell list, and the taps are balanced below anyway.
+# Leaves and branches take the smaller buffers. Left to choose, the builder put a buf_16 in each of
+# its 3,632 nodes (run c8), which took 165,000 um2 and packed the register block below the fabric
+# pins to 84% of its area.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets clk_fab]] -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load \
+    -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8
 puts "cts: trees built below [llength $tap_nets] taps after [elapsed] s"
 
 # Split tree buffers over the fanout limit
