@@ -351,6 +351,59 @@ proc feeder {level index {group ""}} {
     return $inst
 }
 
+# Find the macro groups, merging macros less than a channel apart
+set group_gap [expr {130 * [$block getDbUnitsPerMicron]}]
+set macro_groups {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+for {set merged 1} {$merged} {} {
+    set merged 0
+    for {set first 0} {$first < [llength $macro_groups] && !$merged} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < [llength $macro_groups]} {incr second} {
+            lassign [lindex $macro_groups $first] a1 b1 a2 b2
+            lassign [lindex $macro_groups $second] c1 d1 c2 d2
+            if {$c1 - $a2 < $group_gap && $a1 - $c2 < $group_gap && $d1 - $b2 < $group_gap && $b1 - $d2 < $group_gap} {
+                set union [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+                set macro_groups [lreplace [lreplace $macro_groups $second $second] $first $first $union]
+                set merged 1
+                break
+            }
+        }
+    }
+}
+puts "cts: [llength $macro_groups] macro groups"
+
+# Move a point inside a macro group to the group's nearest side
+# Box centres fall inside the LTF buffer array, where the legalizer put the gates into the pin
+# channels between the SRAMs. On the global routes, a gate there switched 1.4 ns later than on
+# the tree's estimate (run g9). A gate with a trunk of its own stays beside the trunk's first
+# buffer, since 400 um of wire between them made the lanes 0.5 ns later (trial K14).
+proc clear_of_macros {x y} {
+    global macro_groups macro_margin core
+    foreach group $macro_groups {
+        lassign $group x1 y1 x2 y2
+        if {$x <= $x1 - $macro_margin || $x >= $x2 + $macro_margin || $y <= $y1 - $macro_margin || $y >= $y2 + $macro_margin} continue
+        set best ""
+        foreach candidate [list [list [expr {$x1 - $macro_margin}] $y] [list [expr {$x2 + $macro_margin}] $y] \
+                [list $x [expr {$y1 - $macro_margin}]] [list $x [expr {$y2 + $macro_margin}]]] {
+            lassign $candidate cx cy
+            if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $cx $cy]
+            }
+        }
+        if {$best ne ""} {
+            return [lrange $best 1 2]
+        }
+    }
+    return [list $x $y]
+}
+
 # Hang each clock gate on its feeder
 # Only the largest gated groups, the fit lanes and the bound allocation banks, get an H-tree of
 # their own. The tree builder's own tree over a lane came out about 1 ns later than the region
@@ -359,6 +412,9 @@ set gate_number 0
 foreach gate $gates {
     lassign $gate inst level index registers
     lassign [centre $level $index] x y
+    if {[llength $registers] < $own_trunk} {
+        lassign [clear_of_macros $x $y] x y
+    }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     [$inst findITerm CLK] disconnect
     set group [expr {[llength $registers] >= $own_trunk ? "own" : ""}]

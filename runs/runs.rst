@@ -490,6 +490,132 @@ global route. Hold is at the fast corner.
      -
      -
      - 44 RTL registers without a partner, each a bit that synthesis removes as redundant
+   * - p22
+     - 8ea2b50
+     - placement, clean checkout of 702338a on another machine
+     - +0.26
+     - 0.00
+     -
+     -
+     -
+     - repeats p21; 465 s global placement, 290 s repair
+   * - c8
+     - 8ea2b50
+     - clock tree
+     - -0.46
+     - -0.84
+     - +0.07
+     -
+     -
+     - repeats c7; 3,632 tree buffers, all ``buf_16``; 405 s
+   * - g8
+     - 8ea2b50
+     - global route
+     - -1.24
+     - -27.81
+     - -0.03
+     - 0
+     -
+     - repeats g7; 3,798 s; detailed routing stopped at once
+   * - K9
+     - 8ea2b50
+     - tree on p22 with ``buf_4`` leaves and ``buf_8`` branches (trial)
+     - +0.13
+     - 0.00
+     - +0.07
+     -
+     -
+     - design area 2,225,613 to 2,170,931 µm²; register block below the fabric pins 84% to 72%
+   * - K10
+     - 8ea2b50
+     - K9 with large gates' trunks from the box holding 80% of their registers (trial)
+     - +0.13
+     - 0.00
+     - +0.07
+     -
+     -
+     - latest tap before balancing 2.463 to 2.262 ns; 443 balancing buffers
+   * - K11
+     - 8ea2b50
+     - K10 with a trunk for gates of 128 registers or more (trial)
+     -
+     -
+     -
+     -
+     -
+     - latest tap 2.264 ns, not kept
+   * - K12
+     - 066fa75
+     - ``rtl``, bench, coverage, mutants on the synthesized database (trial)
+     -
+     -
+     -
+     -
+     -
+     - rtl: 11,332 of 11,332 registers proved; fails only on the pending row
+   * - p23
+     - 066fa75
+     - placement, clean checkout of 034e104 (``make signoff``)
+     - -0.30
+     - -0.82
+     -
+     -
+     -
+     - starting utilization 52.41%; 148,744 cells
+   * - c9
+     - 066fa75
+     - clock tree
+     - -0.34
+     - -1.10
+     - +0.08
+     -
+     -
+     - tap means 2.164 to 2.292 ns; 2,036 hold buffers; 387 s
+   * - g9
+     - 066fa75
+     - global route
+     - -0.95
+     - -33.88
+     - -0.02
+     - 0
+     -
+     - first routes -0.95 ns; taps balanced to 3.507 to 3.737 ns; 29 slew, 12 capacitance pins over; 4,403 s
+   * - r6
+     - 066fa75
+     - detailed route, stopped by the end of the session
+     -
+     -
+     -
+     -
+     - 22,932
+     - markers after the second pass (51,195 after the first; r5: 58,311)
+   * - K13
+     - 066fa75
+     - tree on p23 with feeders beside their gates (trial)
+     - -0.67
+     -
+     -
+     -
+     -
+     - latest tap on the first global routes 4.296 ns; not kept
+   * - K14
+     - 066fa75
+     - tree on p23 with every gate moved out of the SRAM array (trial)
+     - -0.53
+     -
+     - +0.06
+     -
+     -
+     - lane taps up to 4.477 ns on the first global routes; not kept
+   * - K15
+     - 066fa75
+     - tree on p23 with the tree builder's gates moved out of the array (trial)
+     - -0.23
+     - -0.64
+     - +0.08
+     -
+     -
+     - first global routes: taps 2.428 to 3.090 ns (c9: 2.406 to 3.964 ns); 1,791 hold buffers
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -498,4 +624,5 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``routed_repair.rst`` (C5, C6, G7, E1, E2, e4, f4, p13, p14 and p15),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
-(p21, c7, g7, r5 and trial K8).
+(p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
+r6 and trials K9 to K15).

@@ -10,27 +10,31 @@ buffers and one 256x32 reference store.
 
 The block is **not signed off**. The RTL was frozen at commit 04b6c82 with the
 outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed since
-for setup misses (specification, section Changes after the freeze): at commit
-cb96c56, and once more at commit 8ea2b50, which is placed (run p20) but not
-routed. The state of record is run f5 of the fourth pass
-(`runs/fourth_pass.rst`): RTL cb96c56 taken from a clean checkout through the
-third pass's flow (commit 13977db) to the GDS, with the own checks and the whole
-sign-off run in both modes at every corner. Routing, LVS, the kit's main DRC
-rules, gate-level simulation, `equiv`, crossings, hold, power and IR drop pass
-there. Setup misses by 1.609 ns at the slow corner, slew, capacitance, antenna
-and clock-tree figures miss too, and the `rtl` check fails on registers that it
-cannot pair (see open items). Every check that is not met
-stands in `signoff/pending` with its figure. The flow was then changed for the
-causes that run f3 showed (layer RC fitted to the extraction with sign-off's
-corner scale, trunk branches off the SRAMs, a tie cell for each macro pin, slew
-repair with margin). With those estimates the same RTL missed the global-route
-bar of -1.5 ns (run g6, -1.82 ns), which the RTL change of 8ea2b50 answers at
-placement. The flat block has one level, so flat timing across a hierarchy does
-not apply. The repair stage on the extracted routes (`make eco`) is not yet in
-the chain to the final views. A fifth pass, `make signoff` from a clean
-checkout of commit c6cc98c (`runs/fifth_pass.rst`), repeated runs p20 and K7
-exactly up to the global routes (WNS -1.24 ns) and ended in detailed routing
-with the session, so it has no sign-off figures.
+(specification, section Changes after the freeze): for setup misses at commits
+cb96c56 and 8ea2b50, and at commit 066fa75 so that each register value is held
+once, which lets the `rtl` check pair every register (11,332 of 11,332 proved on
+the synthesized netlist, trial K12). The state of record is run f5 of the fourth
+pass (`runs/fourth_pass.rst`): RTL cb96c56 taken from a clean checkout through
+the third pass's flow (commit 13977db) to the GDS, with the own checks and the
+whole sign-off run in both modes at every corner. Routing, LVS, the kit's main
+DRC rules, gate-level simulation, `equiv`, crossings, hold, power and IR drop
+pass there. Setup misses by 1.609 ns at the slow corner, slew, capacitance,
+antenna and clock-tree figures miss too, and the `rtl` check fails on registers
+that it cannot pair (see open items). Every check that is not met stands in
+`signoff/pending` with its figure. The flat block has one level, so flat timing
+across a hierarchy does not apply. The repair stage on the extracted routes
+(`make eco`) is not yet in the chain to the final views.
+
+No later pass has reached the final database. The fifth pass (commit c6cc98c,
+`runs/fifth_pass.rst`) ended in detailed routing with 431 markers below the
+north pin channel. The sixth pass (`runs/sixth_pass.rst`), `make signoff` from a
+clean checkout of commit 034e104 with RTL 066fa75 and a clock tree of smaller
+buffers and shorter gated trunks, placed at -0.30 ns and reached the global
+routes at -0.95 ns (run g9); its detailed routing was stopped by the end of the
+session, so it has no sign-off figures either. Its global routes show that the
+clock's insertion delay was set by the result-table gates, which stood in the
+pin channels of the LTF buffer array. The tree now puts them at the array's
+side (trial K15).
 
 ![Routed layout of run f5](runs/fourth_pass.png)
 
@@ -41,15 +45,15 @@ with the session, so it has no sign-off figures.
 | Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run --only bench`, `test=workload`, run f5 |
 | Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass, 76 s with the builds at a load near 15 | same |
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage`, run f5 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run --only mutants`, run f5 and RTL 8ea2b50 |
-| Starting utilization | 52% | 52.01% on RTL cb96c56 (run p18), 52.17% on RTL 8ea2b50 (run p20); die 2,736.72 x 1,368.36 µm | `make check-utilization` |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.26 ns, TNS 0 on RTL 8ea2b50 with the fitted, corner-scaled estimates (run p20); RTL cb96c56 read -0.65 ns with them (run p19) and +0.23 ns with the nominal ones (run p18) | `make place` |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.822 ns, 0.627 ns extracted | `make clock-report`, run f5 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run --only mutants`, run f5, RTL 8ea2b50 and RTL 066fa75 (trial K12) |
+| Starting utilization | 52% | 52.01% on RTL cb96c56 (run p18), 52.17% on RTL 8ea2b50 (run p20), 52.41% on RTL 066fa75 (run p23); die 2,736.72 x 1,368.36 µm | `make check-utilization` |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | -0.30 ns, TNS -0.82 ns on RTL 066fa75 (run p23) with the fitted, corner-scaled estimates; RTL 8ea2b50 read +0.26 ns (run p20), RTL cb96c56 -0.65 ns (run p19) | `make place` |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.822 ns, 0.627 ns extracted (run f5). No later run is extracted: the sixth pass's tree is balanced to 2.164 to 2.292 ns on the tree's estimate (run c9) and to 3.507 to 3.737 ns on the global routes (run g9) | `make clock-report`, run f5; `runs/sixth_pass.rst` |
 | Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -1.609 ns at the slow corner, 366 endpoints; hold met in both modes at every corner | whole `signoff` run on f5 |
 | Static IR drop | 3% per rail | passed, with ideal supplies on the TopMetal1 pins | whole `signoff` run on f5 |
 | Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met with the third pass's layer RC: Metal4 -11.8%, TopMetal1 +13.0%; Metal2 -9.8%, Metal3 -3.3%, Metal5 +2.5%. The layer RC now in the flow is fitted to run f3 and not yet measured on a routed run | `make check-wire-cap`, run f5 |
 | Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 710 ps worst, 360 ps at the 95th percentile | `make check-slack`, run f5 |
-| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 146,512 cells, 11,318 flip-flops on RTL cb96c56; 148,140 cells on RTL 8ea2b50 (run p20) | `make synth` |
+| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 146,512 cells, 11,318 flip-flops on RTL cb96c56; 148,140 cells on RTL 8ea2b50 (run p20); 148,744 cells, 11,306 flip-flops on RTL 066fa75 (run p23) | `make synth` |
 
 Figures come from run f5 (RTL cb96c56, flow commit 13977db) unless they name another run. Each names its run, and the records in
 `runs/` say which flow made it. The cell count is more than twice the
@@ -101,21 +105,24 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   estimates, is now a pair of prefix adders (RTL 8ea2b50, run p20: +0.26 ns).
   Neither is routed yet.
 - The `rtl` check fails on run f5: 2,616 RTL registers have no partner in the
-  final netlist, 2,268 of them the result-table entries that RTL cb96c56 selects
-  per entry, and 547 next states differ downstream of them. `equiv` and the
-  gate-level simulations pass on the same netlist. Trial K8 traced the cause to
-  44 register bits that the RTL holds and synthesis removes as redundant (sign
-  bits that a product never needs, and values held in two registers), which
-  every register that reads them then inherits (`runs/fifth_pass.rst`).
-- The taps are balanced on the tree stage's estimate. On the extracted routes of
-  run f5 the slow corner's insertion delay is 2.822 ns and skew 0.627 ns (limits
-  2.7 and 0.6), and six clock pins have up to 229 ps of slew at typical (limit
-  150). The trunk branches that crossed the SRAM columns now run beside them
-  (run g6), and balancing again on the global routes is in the flow from commit
-  cb1460a, after it stopped the stage on EST-0104 in run g5 (trial K5). In trial
-  K7 it ran, but it balanced the taps to 3.32 to 3.54 ns on the global routes,
-  over the 2.7 ns limit, so the tree's insertion delay itself must come down.
-  Neither has extracted figures yet.
+  final netlist and 547 next states differ downstream of them, while `equiv` and
+  the gate-level simulations pass on the same netlist. Trial K8 traced it to 44
+  register bits that the RTL held and synthesis removed as redundant. RTL
+  066fa75 holds each value once, and `--only rtl` proves all 11,332 registers on
+  its synthesized netlist (trial K12). No whole run has checked its final
+  netlist, so the pending row stays.
+- The clock's insertion delay. On the extracted routes of run f5 the slow
+  corner reads 2.822 ns with 0.627 ns of skew (limits 2.7 and 0.6), and six clock
+  pins have up to 229 ps of slew at typical (limit 150). The flow now balances
+  the taps again on the global routes, where one late branch sets the target
+  for all: a detoured lane trunk in run g8 (3.32 to 3.54 ns) and, in run g9, the
+  result-table gates at the core's centre, which the legalizer put into the
+  pin channels of the LTF buffer array (3.51 to 3.74 ns). The tree stage itself
+  ends at 2.16 to 2.29 ns on its own estimate (run c9, against 2.37 to 2.50 ns
+  in run c7). With those gates at the array's side (trial K15) the taps spread
+  over 2.43 to 3.09 ns on the first global routes, against 2.41 to 3.96 ns
+  (`runs/sixth_pass.rst`); the flow's balancing on the global routes has not
+  yet run on that tree.
 - The repair stage on the extracted routes (`make eco`) is not in the chain to
   the final views. In run e4 its detailed routing rerouted trunk nets that it
   never touched and cut `clk_core` at the port pin, and its repairs timed every
@@ -127,8 +134,11 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   now have a tie cell at each pin.
 - Detailed routing took 7,404 s in run r4 at a load near 20, most of it on
   Metal2 markers. In run r5 it had 431 markers left after 16 passes and over
-  8,000 s, nearly all of them on Metal2 in one area below the north pin
-  channel, where the register block sits.
+  8,000 s, nearly all of them on Metal2 below the north pin channel, where the
+  register block sat at 84% density after the tree. The tree's smaller buffers
+  bring that area to 72% (trial K9). The sixth pass's detailed routing (run r6)
+  left 51,195 markers after its first pass, against 58,311 in run r5, and was
+  stopped by the end of the session.
 - The estimates' layer resistance and capacitance are now fitted to run f3's
   extraction and carry sign-off's corner scale; they have not been measured
   against a routed run. With the third pass's values, run f5 misses the 10%
