@@ -616,6 +616,15 @@ global route. Hold is at the fast corner.
      -
      -
      - first global routes: taps 2.428 to 3.090 ns (c9: 2.406 to 3.964 ns); 1,791 hold buffers
+   * - K16
+     - 066fa75
+     - global-route stage on K15's tree (trial)
+     - -1.30
+     - -4.49
+     - +0.04
+     - 0
+     -
+     - taps balanced to 2.841 to 2.995 ns (g9: 3.507 to 3.737 ns); 2,641 s
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -625,4 +634,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K15).
+r6 and trials K9 to K16).

@@ -307,6 +307,51 @@ leaves each large gate beside its own trunk. On the placement of run p23:
 
 The latest tap on K15's global routes is that of ``coarse.previous_gate`` (74
 registers), whose own tree takes 1.56 ns below its tap, then the lane taps at
-2.80 ns. The flow carries K15 from the commit of this record on. The flow's
-global-route stage, with its balancing and repairs, has not yet run on K15's
-tree.
+2.80 ns. The flow carries K15 from commit a82ce94 on.
+
+Trial K16 ran the flow's global-route stage, with its balancing and repairs,
+on K15's tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global-route stage
+     - g9 (tree c9)
+     - K16 (tree K15)
+   * - Tap spread before balancing, balancing buffers
+     - 1.558 ns, 1,411 added and 179 removed
+     - 0.662 ns, 511 added and 86 removed
+   * - Tap means after balancing
+     - 3.507 to 3.737 ns
+     - 2.841 to 2.995 ns
+   * - Setup after repair (WNS, TNS)
+     - -0.95 ns, -33.88 ns
+     - -1.30 ns, -4.49 ns
+   * - Hold after repair
+     - -0.02 ns
+     - +0.04 ns
+   * - Pins over the slew, capacitance and fanout limits
+     - 29, 12, 15
+     - 1, 0, 13
+   * - Overflow, antenna nets, utilization
+     - 0, 0, 62%
+     - 0, 0, 61%
+   * - Wall time at eight threads
+     - 4,403 s
+     - 2,641 s
+
+The worst path of K16 runs in the CORDIC's angle unit, from
+``fit.angle_unit.shift_select_x[4]`` to ``x[15]``, with its launch clock 0.31
+ns later than its capture clock and a ``nand4_1`` at 0.92 ns of slew::
+
+   2.914    2.914   clock network delay (propagated)
+   0.859    4.679 v _223705_/Y (sg13g2_nand4_1)
+   10.826   data arrival time
+   2.602   10.120   clock network delay (propagated)
+   -1.297   slack (VIOLATED)
+
+The angle unit's 144 registers hang below one gate whose registers spread over
+the whole core, so launch and capture sit under different branches of one tree
+builder's tree. The insertion delay on the global routes is still above the
+2.7 ns limit, and no extraction of this tree exists yet.

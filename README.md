@@ -120,9 +120,11 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   pin channels of the LTF buffer array (3.51 to 3.74 ns). The tree stage itself
   ends at 2.16 to 2.29 ns on its own estimate (run c9, against 2.37 to 2.50 ns
   in run c7). With those gates at the array's side (trial K15) the taps spread
-  over 2.43 to 3.09 ns on the first global routes, against 2.41 to 3.96 ns
-  (`runs/sixth_pass.rst`); the flow's balancing on the global routes has not
-  yet run on that tree.
+  over 2.43 to 3.09 ns on the first global routes, against 2.41 to 3.96 ns,
+  and the global-route stage balances them to 2.84 to 3.00 ns, with WNS -1.30
+  ns, TNS -4.49 ns and hold +0.04 ns after repair (trial K16,
+  `runs/sixth_pass.rst`). That is still above the limit, and no extraction of
+  this tree exists.
 - The repair stage on the extracted routes (`make eco`) is not in the chain to
   the final views. In run e4 its detailed routing rerouted trunk nets that it
   never touched and cut `clk_core` at the port pin, and its repairs timed every
