@@ -8,9 +8,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# Runs repeat exactly only at a fixed thread count: four up to placement, eight after it
+# Runs repeat exactly only at a fixed thread count: four up to placement, eight after it,
+# and twelve for detailed routing, which runs alone in the chain and takes most of its time
 THREADS := 4
 BACKEND_THREADS := 8
+ROUTE_THREADS := 12
 
 # A size study synthesizes with another lane count into its own folder, e.g. make synth LANES=3
 LANES ?=

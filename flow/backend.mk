@@ -2,6 +2,7 @@
 
 STAGE_INPUTS := flow/session.tcl flow/flow.sdc constraints/func.sdc $(TECH_DIR)/setup.tcl flow/layer_rc.tcl
 BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
+ROUTE_OPENROAD := THREADS=$(ROUTE_THREADS) openroad -no_splash -no_init -threads $(ROUTE_THREADS) -exit
 
 .PHONY: cts grt route eco final clock-report final-image
 
@@ -29,11 +30,11 @@ $(BUILD_DIR)/grt/ulsync.odb: $(STAMPS)/grt.sha256
 route: $(BUILD_DIR)/route/ulsync.odb
 
 $(STAMPS)/route.sha256: FORCE | $(BUILD_DIR)/grt/ulsync.odb
-	$(call hash_inputs,flow/detail_route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/grt/ulsync.odb,THREADS=$(BACKEND_THREADS))
+	$(call hash_inputs,flow/detail_route.tcl $(STAGE_INPUTS) $(BUILD_DIR)/grt/ulsync.odb,THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(@D)
-	$(call timed,route,$(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
+	$(call timed,route,$(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
 
 # Tap balancing, repairs and antenna repair on the extracted routes
 # The stage is not yet in the chain to the final views: its first run (e4) cut the clock port's
