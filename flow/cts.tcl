@@ -54,6 +54,78 @@ proc region_of {inst {within {}}} {
     return $region
 }
 
+# Find the macro groups, merging macros less than a channel apart
+set group_gap [expr {130 * [$block getDbUnitsPerMicron]}]
+set macro_groups {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+for {set merged 1} {$merged} {} {
+    set merged 0
+    for {set first 0} {$first < [llength $macro_groups] && !$merged} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < [llength $macro_groups]} {incr second} {
+            lassign [lindex $macro_groups $first] a1 b1 a2 b2
+            lassign [lindex $macro_groups $second] c1 d1 c2 d2
+            if {$c1 - $a2 < $group_gap && $a1 - $c2 < $group_gap && $d1 - $b2 < $group_gap && $b1 - $d2 < $group_gap} {
+                set union [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+                set macro_groups [lreplace [lreplace $macro_groups $second $second] $first $first $union]
+                set merged 1
+                break
+            }
+        }
+    }
+}
+puts "cts: [llength $macro_groups] macro groups"
+
+# Split a small clock gate whose registers lie on two sides of a macro group
+# The 74 registers of coarse.previous_gate sit south and north of the LTF buffer array, and its one
+# tree crossed the array. On the first global routes its tap switched 1.56 ns above its registers
+# and 0.29 ns after the next latest tap, which set the balancing target for every tap (trial K16).
+# Such a gate gets a twin on the same clock, enable and test enable, and each takes the registers
+# on its side; those within the group's span go to the nearer side.
+set clock_net [$block findNet clk_core]
+set split_gates 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $clock_gate} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    set registers [lmap load [$gclk getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $registers] >= 256} continue
+    foreach group $macro_groups {
+        lassign $group x1 y1 x2 y2
+        set sides {low {} high {}}
+        set across 1
+        foreach load $registers {
+            lassign [$load getAvgXY] found x y
+            if {$x < $x1 || $x > $x2} {
+                set across 0
+                break
+            }
+            dict lappend sides [expr {$y < ($y1 + $y2) / 2 ? "low" : "high"}] $load
+        }
+        if {!$across || [llength [dict get $sides low]] < 8 || [llength [dict get $sides high]] < 8} continue
+        set twin [odb::dbInst_create $block [$inst getMaster] clock_gate_split_$split_gates]
+        foreach pin {CLK GATE SCE} {
+            [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set twin_net [odb::dbNet_create $block clock_gate_split_${split_gates}_net]
+        $twin_net setSigType CLOCK
+        [$twin findITerm GCLK] connect $twin_net
+        foreach load [dict get $sides low] {
+            $load disconnect
+            $load connect $twin_net
+        }
+        $twin setLocation {*}[$inst getLocation]
+        $twin setPlacementStatus PLACED
+        puts "cts: [$inst getName] split at [$twin getName], [llength [dict get $sides low]] registers south and [llength [dict get $sides high]] north"
+        incr split_gates
+        break
+    }
+}
+
 # Find the core clock's sinks and clock gates
 # A clock gate hangs on a feeder buffer beside the trunk buffer two levels above the smallest box
 # that holds all its registers, so the feeder and the gate stand in for trunk buffers they bypass.
@@ -61,7 +133,6 @@ proc region_of {inst {within {}}} {
 # builder through a buffer beside it. Each such tree is balanced with the taps afterwards.
 set own_trunk 256
 set own_share 0.8
-set clock_net [$block findNet clk_core]
 set sinks {}
 set gates {}
 set required {}
@@ -350,32 +421,6 @@ proc feeder {level index {group ""}} {
     set feeder_loads($name) 1
     return $inst
 }
-
-# Find the macro groups, merging macros less than a channel apart
-set group_gap [expr {130 * [$block getDbUnitsPerMicron]}]
-set macro_groups {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-for {set merged 1} {$merged} {} {
-    set merged 0
-    for {set first 0} {$first < [llength $macro_groups] && !$merged} {incr first} {
-        for {set second [expr {$first + 1}]} {$second < [llength $macro_groups]} {incr second} {
-            lassign [lindex $macro_groups $first] a1 b1 a2 b2
-            lassign [lindex $macro_groups $second] c1 d1 c2 d2
-            if {$c1 - $a2 < $group_gap && $a1 - $c2 < $group_gap && $d1 - $b2 < $group_gap && $b1 - $d2 < $group_gap} {
-                set union [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
-                set macro_groups [lreplace [lreplace $macro_groups $second $second] $first $first $union]
-                set merged 1
-                break
-            }
-        }
-    }
-}
-puts "cts: [llength $macro_groups] macro groups"
 
 # Move a point inside a macro group to the group's nearest side
 # Box centres fall inside the LTF buffer array, where the legalizer put the gates into the pin
