@@ -28,11 +28,14 @@ set block [ord::get_db_block]
 puts "eco: read [llength [$block getInsts]] instances after [elapsed] s"
 
 # Read the extracted parasitics
-# The repairs below time the nets that they add or change without their wire. Estimates cannot be
-# mixed in, since the resizer then stops (EST-0104).
+# The resizer times a net that it adds or changes on its own estimate. With the source left at the
+# read SPEF it used none, so such nets had no wire (run e4: a new buf_1 drove 517 fF at 3.25 ns of
+# slew). With the source set to placement, each changed net gets the fitted, corner-scaled layer RC
+# on its Steiner tree, while every other net keeps its extracted parasitics (trial E3).
 foreach corner {slow fast} {
     read_spef -corner $corner $eco/routed_$corner.spef
 }
+::est::set_parasitics_src placement
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -193,11 +196,43 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets changed, $unrouted of them unrouted"
 
+# Record the wires that the routing below must keep
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    return "[$wire length] [$wire getLength]"
+}
+set kept {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    dict set kept [$net getName] [wire_signature $net]
+}
+
 # Route the changed nets
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 detailed_route -output_drc $eco/drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
 puts "eco: detailed route done after [elapsed] s"
+
+# Check that the untouched wires stayed as they were
+# Run e4's routing rewrote clock trunk nets that the stage never changed and cut clk_core at its
+# port pin, so a changed clock or port net stops the stage.
+set rewired 0
+set rewired_critical {}
+dict for {name signature} $kept {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [wire_signature $net] eq $signature} continue
+    incr rewired
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+        lappend rewired_critical $name
+    }
+}
+puts "eco: $rewired of [dict size $kept] untouched nets were routed again"
+if {[llength $rewired_critical]} {
+    stage_error "routing changed [llength $rewired_critical] untouched clock or port nets: [lrange $rewired_critical 0 19]"
+}
 
 # Repair antennas on the detailed routes
 # Each round puts diodes on the nets that still break the ratio and routes them in detail again.
