@@ -625,6 +625,33 @@ global route. Hold is at the fast corner.
      - 0
      -
      - taps balanced to 2.841 to 2.995 ns (g9: 3.507 to 3.737 ns); 2,641 s
+   * - K17
+     - 066fa75
+     - K16's global routes with the chain of 19 rebuffers on ``fit.angle_unit.x[2]`` removed (trial)
+     - -1.78
+     - -10.90
+     - +0.05
+     -
+     -
+     - against -1.24 ns and -3.93 ns read the same way before the removal; the joined net from ``_233893_`` came back at 111 fF on the incremental route; not kept
+   * - E3
+     - 066fa75
+     - K16's database with a SPEF of its own estimates read back and the parasitics source set to placement (trial)
+     -
+     -
+     -
+     -
+     -
+     - read nets kept their SPEF values through ``repair_design``, the nets that it changed got placement estimates, no EST-0104; kept in the repair stage
+   * - K18
+     - 066fa75
+     - tree on p23 with ``coarse.previous_gate`` split into two gates of 37 registers (trial)
+     - -0.23
+     - -0.64
+     - +0.08
+     -
+     -
+     - first global routes: latest tap 2.796 ns (K15: 3.090 ns), latest less its removable balancing buffers 2.559 ns (K15: 2.962 ns)
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -634,4 +661,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24 onward and trials K17, E3 and K18).
