@@ -40,10 +40,13 @@ proc region_of {inst {within {}}} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     # Pull a sink outside the given box to the nearest point inside it
+    # The point stays one unit inside the edge. On the edge itself, the first leaf that holds it
+    # can lie outside the box, and its registers then hung on a trunk buffer that nothing drove
+    # (246 lane registers in runs c9 and c10, found by the equivalence check).
     if {$within ne ""} {
         lassign $within x1 y1 x2 y2
-        set x [expr {min(max($x, $x1), $x2)}]
-        set y [expr {min(max($y, $y1), $y2)}]
+        set x [expr {min(max($x, $x1 + 1), $x2 - 1)}]
+        set y [expr {min(max($y, $y1 + 1), $y2 - 1)}]
     }
     set region 0
     foreach leaf $boxes($levels) {
@@ -295,6 +298,9 @@ proc build_trunk {prefix top_level top_index sinks {required {}}} {
         for {set level $top_level} {$level <= $bottom} {incr level} {
             dict set live $level [expr {$index >> ($bottom - $level)}] 1
         }
+    }
+    if {[dict keys [dict get $live $top_level]] ne [list $top_index]} {
+        stage_error "$prefix: sinks outside its top box [dict keys [dict get $live $top_level]], not $top_index"
     }
     for {set level $top_level} {$level <= $levels && [dict exists $live $level]} {incr level} {
         foreach index [lsort -integer [dict keys [dict get $live $level]]] {
