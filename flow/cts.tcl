@@ -565,6 +565,9 @@ read_constraints $::env(FLOW_DIR)/flow.sdc
 estimate_parasitics -placement
 puts "cts: constraints read on the propagated tree"
 
+# Stop on registers that the tree left without a clock
+check_constraints
+
 # Name the taps for the arrival procedures
 set tap_names {}
 foreach tap $taps {

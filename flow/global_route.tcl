@@ -11,6 +11,7 @@ set_scaled_wire_rc -clock 3.0e-4 1.2e-4
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/flow.sdc
+check_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 puts "grt: read [llength [$block getInsts]] instances after [elapsed] s"
