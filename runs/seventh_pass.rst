@@ -5,10 +5,37 @@ The seventh pass is ``make signoff`` from a clean checkout of commit 6e59778
 (RTL 066fa75, the tree of trial K15, detailed routing at twelve threads), on the
 machine of the sixth pass. During its global route the tree was changed (trial
 K18 below), so the run was stopped and ``make signoff`` was started again in the
-same checkout at commit 4069d7e. Synthesis, floorplan, grid and placement were
-kept, since none of their inputs had changed, and the tree and every later stage
-ran again. The commits between touch only the tree stage, the repair stage
-(which is not in the chain) and the records.
+same checkout at commit 4069d7e (run c10). The equivalence check then showed
+that the tree left 246 lane registers without a clock, so the run was stopped
+again and restarted at commit 31db6fe (run c11). Synthesis, floorplan, grid and
+placement were kept each time, since none of their inputs had changed, and the
+tree and every later stage ran again. The commits between touch only the tree
+stage, the repair stage (which is not in the chain) and the records.
+
+Unclocked lane registers
+------------------------
+
+``signoff run --only equiv`` on the tree databases failed where it passes on the
+placement (p24, 6 of 6 items): 246 registers' clocks differ from the synthesised
+netlist, 125 of lane 0 and 121 of lane 1, and 178 next states differ downstream.
+Each of those registers hangs on a tap of its lane's own trunk whose level-1
+buffer has no input::
+
+   fit.lanes[0].lane.address_first: clkbuf_2_0_0_clock_gate_58_tap_11_net ...
+       clock_gate_58_trunk_2_1 clock_gate_58_trunk_1_0 unconnected:A
+
+Since commit 034e104 a lane's own trunk starts in the box that holds 80% of its
+registers, and each register outside that box is pulled to the box's nearest
+point. A register pulled onto the box's edge lay in two leaf boxes, and the first
+of them in index order was outside the box, so the trunk builder made a second
+buffer at the top level that nothing drove. The tree stage read no constraint
+check, so the stage passed, and STA left those registers out as unclocked. Every
+timing figure of runs c9 and g9 and of trials K10 to K18 therefore leaves out the
+lane paths that start or end at these registers. The point now stays one unit
+inside the box, the trunk builder stops on sinks outside its top box, and the
+tree and global-route stages run ``check_setup``, which reports the 246 pins on
+K15's database and is clean on run c11. ``equiv`` passes on c11's database (6 of
+6 items, with the split clock gate).
 
 Runs
 ----
@@ -28,8 +55,12 @@ Runs
      - 342 s global placement, 660 s repair
    * - c10, clock tree
      - WNS -0.23 ns, TNS -0.64 ns, hold +0.08 ns; 89,403 instances (K18: the
-       same)
+       same); 246 lane registers unclocked; stopped in global route
      - 289 s
+   * - c11, clock tree (commit 31db6fe)
+     - WNS -0.20 ns, TNS -0.43 ns, hold +0.07 ns; 477 balancing buffers, 89,816
+       instances; ``check_setup`` clean, ``equiv`` passes
+     - about 300 s
 
 Rebuffer chains at global route
 -------------------------------

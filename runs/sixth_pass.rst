@@ -1,6 +1,13 @@
 Sixth full pass
 ===============
 
+.. note::
+
+   The trees of this pass (run c9 and trials K10 to K16) left 246 lane registers
+   without a clock, on a trunk buffer that nothing drove, so their timing figures
+   and those of run g9 leave out the lane paths at those registers. The cause and
+   the fix are in ``seventh_pass.rst``, section Unclocked lane registers.
+
 The sixth pass is ``make signoff`` from a clean checkout of commit 034e104, which
 carries the RTL change for the rtl check's unpaired registers (specification,
 section Changes after the freeze) and a clock tree with smaller buffers and
