@@ -25,7 +25,15 @@ step() {
 }
 
 # Build every stage to the GDS, then the hand-off views
+# Every later step reads the final database. Without it, each of them would start the flow again
+# from the stage that failed, so they are counted as failed without running.
 step flow_final make final
+if [ "$failed" -gt 0 ]; then
+  echo "signoff: no final database, so the views, the own checks and the sign-off run are not run"
+  echo "signoff: failed: flow_final, and not run: views floorplan_check utilization clock_report cell_roles scan_shift four_state lane_clock_gating wire_cap stage_slack views_timing signoff"
+  echo "0 passed, 13 failed in $(( (SECONDS - start_all) / 60 )) min"
+  exit 1
+fi
 step views make views
 
 # Own checks of the floorplan, the tree, the cells and the chains
