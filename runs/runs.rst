@@ -652,6 +652,51 @@ global route. Hold is at the fast corner.
      -
      -
      - first global routes: latest tap 2.796 ns (K15: 3.090 ns), latest less its removable balancing buffers 2.559 ns (K15: 2.962 ns)
+   * - p24
+     - 066fa75
+     - placement, seventh pass (clean checkout of 6e59778)
+     - -0.30
+     - -0.82
+     -
+     -
+     -
+     - equal to p23; 52.41% starting utilization
+   * - c10
+     - 066fa75
+     - tree with the split gate (commit 4069d7e)
+     - -0.23
+     - -0.64
+     - +0.08
+     -
+     -
+     - 246 lane registers unclocked (``equiv`` fails); stopped in global route
+   * - c11
+     - 066fa75
+     - tree, every lane register clocked (commit 31db6fe)
+     - -0.20
+     - -0.43
+     - +0.07
+     -
+     -
+     - 477 balancing buffers, 89,816 instances; ``check_setup`` clean, ``equiv`` passes
+   * - K19
+     - 066fa75
+     - global route without repair on c11 (trial)
+     -
+     -
+     -
+     -
+     -
+     - latest taps lane 1's west-column taps, inputs at 2.21 to 2.28 ns; its trunk branch detoured over Metal5 in the array's column gap
+   * - g11
+     - 066fa75
+     - global route on c11
+     - -1.58
+     - -11.66
+     - +0.04
+     - 0
+     -
+     - taps balanced to 3.004 to 3.188 ns; stopped at the bar of -1.5 ns; 2,787 s
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -661,4 +706,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24 onward and trials K17, E3 and K18).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18 and K19).

@@ -61,6 +61,14 @@ Runs
      - WNS -0.20 ns, TNS -0.43 ns, hold +0.07 ns; 477 balancing buffers, 89,816
        instances; ``check_setup`` clean, ``equiv`` passes
      - about 300 s
+   * - g11, global route
+     - First routes: WNS -3.07 ns, TNS -158.55 ns, hold -0.30 ns. Taps balanced
+       on the global routes (spread 0.680 ns, 669 buffers added, then 54
+       removed) to means of 3.004 to 3.188 ns. Setup repair -1.663 to -1.506 ns
+       (159 buffers, 140 cells sized); hold repair 6 buffers; 0 antenna nets,
+       no overflow. WNS -1.58 ns, TNS -11.66 ns, hold +0.04 ns, so the stage
+       stopped at its bar of -1.5 ns and wrote ``grt_failed.odb``
+     - 2,787 s
 
 Rebuffer chains at global route
 -------------------------------
@@ -134,3 +142,40 @@ nets that the repair changed got placement estimates (a split 0.22 pF net came
 back as two nets of 0.02 pF), and the resizer raised no EST-0104. The stage now
 does this, and it also stops when its routing rewrites an untouched clock or port
 net, the other fault of run e4.
+
+Global route of run g11
+-----------------------
+
+With every lane register clocked, the lane trunks set the insertion delay. On
+c11's first global routes (trial K19, the same global route without repair) the
+latest taps are those of lane 1's own trunk in the west column of the array's
+east half (``clock_gate_58_tap_16`` to ``_20``), whose inputs switch at 2.21 to
+2.28 ns against 1.78 to 1.90 ns at the lane's other taps and about 1.7 ns at the
+main trunk's. The walk from the root shows where the 0.4 ns goes::
+
+   clock_gate_58_trunk_2_2   (1833, 684)   out 1.434 ns
+   clock_gate_58_trunk_3_4   (1839, 347)   out 2.051 ns
+   clock_gate_59_trunk_2_2   (1833, 680)   out 1.448 ns   (lane 0, same geometry)
+   clock_gate_59_trunk_3_4   (1839, 355)   out 1.645 ns
+
+The three trunks that cross the array's south half (the main trunk and both lane
+trunks) all move their vertical branch into the 60 µm gap between the two SRAM
+columns, which is also the only Metal2 to Metal4 passage for signals across the
+array. Lane 0's and the main trunk's branches took Metal4 there (863 and 704 µm
+of guides), and lane 1's was detoured over Metal5 (2,377 µm of Metal5 guides for
+a 677 µm span). The fix belongs in the tree stage (branches of different trunks
+on different lines, or across the array on TopMetal1) and is not yet made.
+
+The worst path of g11 is the angle unit's again, from ``shift_select_x[5]`` to
+``x[2]``, with 0.32 ns of launch-capture skew, a ``nand4_1`` driving 72 fF in
+1.14 ns, and again a chain of ``buf_1`` cells from the setup repair on the net
+from ``_233893_`` (2.6 ns). Run g11 missed the stage's bar by 0.08 ns.
+
+Detailed routing as a trial
+---------------------------
+
+The bar of -1.5 ns keeps detailed routing for databases near closure, and it
+stays. To measure the extraction, the repair stage and the routing time on the
+current tree, ``grt_failed.odb`` of run g11 was copied by hand to the stage's
+database and routed with ``flow/detail_route.tcl`` at twelve threads, outside
+``make``, as trial r7. Its results are a trial's and not a run of record.
