@@ -175,6 +175,17 @@ foreach {bank lower upper} {0 3 4 1 1 2} {
     set top [expr {$core_y + floor($row_y($upper) / $row_height) * $row_height}]
     odb::dbBox_create $region [expr {round($west_x * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($east_x * $dbu)}] [expr {round($top * $dbu)}]
+
+    # Keep other logic out of the channel
+    # Global placement filled each channel to 55-60%, mostly with logic that does not serve the
+    # SRAM pins, and global routing took its nets to cells above and below the array round the
+    # macros. Global placement counts half of this soft blockage as taken, which left 31-36%, and
+    # detailed placement ignores it.
+    set blockage [odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($east_x * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity 50
+
     set members 0
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]

@@ -697,6 +697,15 @@ global route. Hold is at the fast corner.
      - 0
      -
      - taps balanced to 3.004 to 3.188 ns; stopped at the bar of -1.5 ns; 2,787 s
+   * - B1
+     - 066fa75
+     - placement, tree and first global route with a 50% soft blockage over each array channel (trial, three threads)
+     - -1.67
+     - -26.21
+     - -0.14
+     - 0
+     -
+     - placement +0.12 ns (p23: -0.30 ns); channels 31% and 36% full; tree with the unclocked lane registers
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -706,4 +715,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18 and K19).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19 and B1).

@@ -179,3 +179,61 @@ stays. To measure the extraction, the repair stage and the routing time on the
 current tree, ``grt_failed.odb`` of run g11 was copied by hand to the stage's
 database and routed with ``flow/detail_route.tcl`` at twelve threads, outside
 ``make``, as trial r7. Its results are a trial's and not a run of record.
+
+Logic in the array's channels
+-----------------------------
+
+Trial B1 measured the nets on the worst paths that have pins on both sides of a
+macro. On K16's global routes 122 of the 200 worst endpoints have such a net
+(12% of their data delay, mostly as weak drivers slowed by the long load), and
+on K15's first global routes 192 of 200 (36% of their delay). Of the 73
+straddling nets on the worst first-route paths, 66 have one pin in one of the
+two pin channels of the LTF buffer array and the other above or below it. Global
+placement had filled each channel to 55 to 60%, and only 17% of a channel's area
+was its bank's pin and capture registers. No layer overflowed and TopMetal1 was
+2.2% used, so the detours were the router's choice round the macros, not a lack
+of tracks, and ``global_route -critical_nets_percentage 10`` changed nothing
+(the same wire length and timing as K15's first routes).
+
+The floorplan now puts a soft blockage of 50% density over each channel's region.
+Global placement counts half of it as taken, and detailed placement ignores it (a
+hard partial blockage made it empty the channels, 1.25 m of displacement).
+Placement, tree and first global route ran at three threads from the synthesis of
+run p23; a control run of the old floorplan at the same thread count repeated
+K15's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - K15 (old floorplan)
+     - B1 (blockage)
+   * - Channel cells after placement
+     - 4,950 and 4,984 (55%, 60%)
+     - 2,079 and 2,419 (31%, 36%)
+   * - Placement WNS, TNS
+     - -0.30 ns, -0.82 ns
+     - +0.12 ns, 0
+   * - Tree WNS, TNS, hold
+     - -0.23 ns, -0.64 ns, +0.08 ns
+     - 0.00 ns, 0, +0.07 ns
+   * - First global routes: WNS, TNS
+     - -3.30 ns, -176.28 ns
+     - -1.67 ns, -26.21 ns
+   * - First global routes: hold WNS, TNS
+     - -0.65 ns, -12.28 ns
+     - -0.14 ns, -3.22 ns
+   * - Wire length on the first global routes
+     - 7,049,095 µm
+     - 6,892,740 µm
+   * - Straddling nets, of them detoured
+     - 1,163, 646
+     - 1,060, 417
+
+Both tree databases carry the fault of the section Unclocked lane registers, so
+their tree and first-route figures leave out the 246 lane registers; placement's
+do not. The worst first-route paths of B1 are clock-gate enables from
+``registers.access_addr`` to ``registers.next_alloc_entry``, up to -1.67 ns on
+nets of 560 to 630 µm behind weak drivers, which the stage's repair buffers. The
+global-route stage's repairs, detailed routing and sign-off were not run on B1.
