@@ -197,7 +197,7 @@ of tracks, and ``global_route -critical_nets_percentage 10`` changed nothing
 
 The floorplan now puts a soft blockage of 50% density over each channel's region.
 Global placement counts half of it as taken, and detailed placement ignores it (a
-hard partial blockage made it empty the channels, 1.25 m of displacement).
+hard partial blockage made it empty the channels, with 1,250,000 µm of total displacement).
 Placement, tree and first global route ran at three threads from the synthesis of
 run p23; a control run of the old floorplan at the same thread count repeated
 K15's figures exactly.
