@@ -233,6 +233,9 @@ for {set level 0} {$level <= $levels} {incr level} {
         incr index
     }
 }
+proc nearer {x a b} {
+    return [expr {abs($a - $x) < abs($b - $x) ? -1 : (abs($a - $x) > abs($b - $x) ? 1 : 0)}]
+}
 set moved_branches 0
 for {set level 0} {$level < $levels} {incr level} {
     set child_level [expr {$level + 1}]
@@ -260,8 +263,26 @@ for {set level 0} {$level < $levels} {incr level} {
             puts "cts: branch below box $level $index crosses a macro with no clear line beside it"
             continue
         }
+        # Keep the other clear lines, with the middle of each gap, for the trunks of large gates
+        set lines {}
+        foreach box $macro_boxes {
+            foreach candidate [list [expr {[lindex $box 0] - 1}] [expr {[lindex $box 2] + 1}]] {
+                if {$candidate > $left_limit && $candidate < $right_limit && [vertical_clear $candidate $y1 $y2]} {
+                    lappend lines $candidate
+                }
+            }
+        }
+        set lines [lsort -unique -real $lines]
+        foreach low [lrange $lines 0 end-1] high [lrange $lines 1 end] {
+            set middle [expr {($low + $high) / 2.0}]
+            if {[vertical_clear $middle $y1 $y2]} {
+                lappend lines $middle
+            }
+        }
+        set lines [lsort -command [list nearer $x] $lines]
         foreach moved [list $level,$index $child_level,[expr {2 * $index}] $child_level,[expr {2 * $index + 1}]] {
             lset position($moved) 0 $best
+            set branch_lines($moved) $lines
         }
         puts [format "cts: branch below box %d %d moved from x %.1f to %.1f um" $level $index \
             [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$best / [$block getDbUnitsPerMicron]}]]
@@ -271,6 +292,31 @@ for {set level 0} {$level < $levels} {incr level} {
 puts "cts: $moved_branches branches moved off the macros"
 proc centre {level index} {
     return $::position($level,$index)
+}
+
+# Give each large gate's trunk its own line where a branch was moved off the macros
+# The main trunk and both lane trunks took the same line in the 60 um gap between the SRAM
+# columns, which is also the signals' only Metal2 to Metal4 passage across the array, and lane 1's
+# branch there was detoured over Metal5, 0.4 ns late (trial K19). Each trunk of a large gate takes
+# the clear line that the fewest trunks use so far, the main trunk counting on the nearest.
+proc trunk_centre {prefix level index} {
+    global branch_lines line_users
+    set xy [centre $level $index]
+    if {$prefix eq "clock" || ![info exists branch_lines($level,$index)]} {
+        return $xy
+    }
+    set choice ""
+    foreach line $branch_lines($level,$index) {
+        set users [expr {[info exists line_users($level,$index,$line)] ? $line_users($level,$index,$line) : 0}]
+        if {$line == [lindex $xy 0]} {
+            incr users
+        }
+        if {$choice eq "" || $users < [lindex $choice 1]} {
+            set choice [list $line $users]
+        }
+    }
+    incr line_users($level,$index,[lindex $choice 0])
+    return [list [lindex $choice 0] [lindex $xy 1]]
 }
 proc build_trunk {prefix top_level top_index sinks {required {}}} {
     global levels node tap_nets trunk_nets taps
@@ -305,7 +351,7 @@ proc build_trunk {prefix top_level top_index sinks {required {}}} {
     for {set level $top_level} {$level <= $levels && [dict exists $live $level]} {incr level} {
         foreach index [lsort -integer [dict keys [dict get $live $level]]] {
             set name [expr {$level == $levels ? "${prefix}_tap_$index" : "${prefix}_trunk_${level}_$index"}]
-            set node($prefix,$level,$index) [place_buffer $name {*}[centre $level $index]]
+            set node($prefix,$level,$index) [place_buffer $name {*}[trunk_centre $prefix $level $index]]
             if {$level > $top_level} {
                 set parent $node($prefix,[expr {$level - 1}],[expr {$index / 2}])
                 [$node($prefix,$level,$index) findITerm A] connect [[$parent findITerm X] getNet]

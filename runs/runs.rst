@@ -706,6 +706,15 @@ global route. Hold is at the fast corner.
      - 0
      -
      - placement +0.12 ns (p23: -0.30 ns); channels 31% and 36% full; tree with the unclocked lane registers
+   * - K20
+     - 066fa75
+     - tree on p24 with each large gate's trunk on a line of its own where branches leave the macros (trial), and a global route without repair
+     - -0.23
+     - -0.61
+     - +0.07
+     -
+     -
+     - first global routes: latest tap less its removable balancing buffers 2.678 ns (K19: 3.124 ns)
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -715,4 +724,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19 and B1).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1 and K20).

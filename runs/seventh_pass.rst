@@ -163,8 +163,32 @@ trunks) all move their vertical branch into the 60 µm gap between the two SRAM
 columns, which is also the only Metal2 to Metal4 passage for signals across the
 array. Lane 0's and the main trunk's branches took Metal4 there (863 and 704 µm
 of guides), and lane 1's was detoured over Metal5 (2,377 µm of Metal5 guides for
-a 677 µm span). The fix belongs in the tree stage (branches of different trunks
-on different lines, or across the array on TopMetal1) and is not yet made.
+a 677 µm span).
+
+The tree stage now keeps, for each branch that it moves off the macros, every
+clear line within the parent's box together with the middle of each gap, and
+each large gate's trunk takes the line that the fewest trunks use so far, the
+main trunk counting on the nearest one. In the column gap the main trunk keeps
+x 1,839.6 µm and the lane trunks take the middle and the far side. Trial K20 ran
+the tree stage with it on p24's placement (WNS -0.23 ns, TNS -0.61 ns, hold
++0.07 ns, 438 balancing buffers) and a global route without repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - First global routes
+     - K19 (c11's tree)
+     - K20
+   * - Inputs of lane 1's taps 16 to 20
+     - 2.21 to 2.28 ns
+     - 1.81 ns at the latest
+   * - Latest tap mean less its removable balancing buffers
+     - 3.124 ns (``clock_gate_58_tap_17``)
+     - 2.678 ns (the same tap)
+
+The global-route stage's balancing, repairs and detailed routing were not run on
+K20.
 
 The worst path of g11 is the angle unit's again, from ``shift_select_x[5]`` to
 ``x[2]``, with 0.32 ns of launch-capture skew, a ``nand4_1`` driving 72 fF in
