@@ -169,7 +169,7 @@ The tree stage now keeps, for each branch that it moves off the macros, every
 clear line within the parent's box together with the middle of each gap, and
 each large gate's trunk takes the line that the fewest trunks use so far, the
 main trunk counting on the nearest one. In the column gap the main trunk keeps
-x 1,839.6 µm and the lane trunks take the middle and the far side. Trial K20 ran
+the nearest line and the lane trunks take the middle and the far side. Trial K20 ran
 the tree stage with it on p24's placement (WNS -0.23 ns, TNS -0.61 ns, hold
 +0.07 ns, 438 balancing buffers) and a global route without repair:
 
