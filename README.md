@@ -27,14 +27,22 @@ across a hierarchy does not apply. The repair stage on the extracted routes
 
 No later pass has reached the final database. The fifth pass (commit c6cc98c,
 `runs/fifth_pass.rst`) ended in detailed routing with 431 markers below the
-north pin channel. The sixth pass (`runs/sixth_pass.rst`), `make signoff` from a
-clean checkout of commit 034e104 with RTL 066fa75 and a clock tree of smaller
-buffers and shorter gated trunks, placed at -0.30 ns and reached the global
-routes at -0.95 ns (run g9); its detailed routing was stopped by the end of the
-session, so it has no sign-off figures either. Its global routes show that the
-clock's insertion delay was set by the result-table gates, which stood in the
-pin channels of the LTF buffer array. The tree now puts them at the array's
-side (trial K15).
+north pin channel, and the sixth (`runs/sixth_pass.rst`, commit 034e104, RTL
+066fa75) was stopped in detailed routing. The seventh pass
+(`runs/seventh_pass.rst`), `make signoff` from a clean checkout of commit
+6e59778, found with the `equiv` check that the trees since commit 034e104 left
+246 lane registers without a clock, on a trunk buffer that nothing drove, so the
+timing figures of the sixth pass leave out their paths. With the tree fixed
+(commit 31db6fe) and a clock gate split at the LTF buffer array (trial K18), its
+global route (run g11) read WNS -1.58 ns and missed the stage's bar of -1.5 ns.
+Its database was routed by hand as trial r7, outside `make`, to measure the
+extraction and the repair stage; trial figures are not of record. Two changes
+made since wait for the next pass: a soft blockage of 50% density over each pin
+channel of the array, which keeps other units' logic out (trial B1: placement
++0.12 ns, first global routes -1.67 ns against -3.30 ns), and a line of its own
+for each large gate's trunk where the branches leave the macros (trial K20: the
+latest tap, less its removable balancing buffers, 2.678 ns against 3.124 ns on
+the first global routes).
 
 ![Routed layout of run f5](runs/fourth_pass.png)
 
@@ -47,8 +55,8 @@ side (trial K15).
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage`, run f5 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run --only mutants`, run f5, RTL 8ea2b50 and RTL 066fa75 (trial K12) |
 | Starting utilization | 52% | 52.01% on RTL cb96c56 (run p18), 52.17% on RTL 8ea2b50 (run p20), 52.41% on RTL 066fa75 (run p23); die 2,736.72 x 1,368.36 µm | `make check-utilization` |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | -0.30 ns, TNS -0.82 ns on RTL 066fa75 (run p23) with the fitted, corner-scaled estimates; RTL 8ea2b50 read +0.26 ns (run p20), RTL cb96c56 -0.65 ns (run p19) | `make place` |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.822 ns, 0.627 ns extracted (run f5). No later run is extracted: the sixth pass's tree is balanced to 2.164 to 2.292 ns on the tree's estimate (run c9) and to 3.507 to 3.737 ns on the global routes (run g9) | `make clock-report`, run f5; `runs/sixth_pass.rst` |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | -0.30 ns, TNS -0.82 ns on RTL 066fa75 (runs p23 and p24) with the fitted, corner-scaled estimates; +0.12 ns with the channel blockage of the current floorplan (trial B1, three threads); RTL 8ea2b50 read +0.26 ns (run p20), RTL cb96c56 -0.65 ns (run p19) | `make place` |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | not met: 2.822 ns, 0.627 ns extracted (run f5). No later run of record is extracted: the seventh pass's tree (run c11) is balanced to 3.004 to 3.188 ns on the global routes (run g11); with each large gate's trunk on its own line the latest tap on the first global routes, less its removable balancing buffers, is 2.678 ns (trial K20) | `make clock-report`, run f5; `runs/seventh_pass.rst` |
 | Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -1.609 ns at the slow corner, 366 endpoints; hold met in both modes at every corner | whole `signoff` run on f5 |
 | Static IR drop | 3% per rail | passed, with ideal supplies on the TopMetal1 pins | whole `signoff` run on f5 |
 | Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met with the third pass's layer RC: Metal4 -11.8%, TopMetal1 +13.0%; Metal2 -9.8%, Metal3 -3.3%, Metal5 +2.5%. The layer RC now in the flow is fitted to run f3 and not yet measured on a routed run | `make check-wire-cap`, run f5 |
@@ -74,9 +82,9 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | The test command: model self-test, case check, four-state reset check, lane clock gating check, `signoff` on the RTL, bench, coverage and mutants, the flow through global placement and scan stitching (`make gpl`), the floorplan, scan and utilization checks, and `signoff --early` on the globally placed database |
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
-| `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes |
+| `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes. The stages run at pinned thread counts: four up to placement, eight for the tree, global route and final stage, and twelve for detailed routing |
 | `make eco` | Repair stage on the extracted detailed routes, into `build/eco` (not yet used by `make final`, see open items) |
-| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 3 h 35 min from a clean checkout (run f3). Its `--record` writes `runs/signoff.csv` |
+| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 3 h 35 min from a clean checkout (run f3). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
@@ -113,22 +121,29 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   netlist, so the pending row stays.
 - The clock's insertion delay. On the extracted routes of run f5 the slow
   corner reads 2.822 ns with 0.627 ns of skew (limits 2.7 and 0.6), and six clock
-  pins have up to 229 ps of slew at typical (limit 150). The flow now balances
-  the taps again on the global routes, where one late branch sets the target
-  for all: a detoured lane trunk in run g8 (3.32 to 3.54 ns) and, in run g9, the
-  result-table gates at the core's centre, which the legalizer put into the
-  pin channels of the LTF buffer array (3.51 to 3.74 ns). The tree stage itself
-  ends at 2.16 to 2.29 ns on its own estimate (run c9, against 2.37 to 2.50 ns
-  in run c7). With those gates at the array's side (trial K15) the taps spread
-  over 2.43 to 3.09 ns on the first global routes, against 2.41 to 3.96 ns,
-  and the global-route stage balances them to 2.84 to 3.00 ns, with WNS -1.30
-  ns, TNS -4.49 ns and hold +0.04 ns after repair (trial K16,
-  `runs/sixth_pass.rst`). That is still above the limit, and no extraction of
-  this tree exists.
+  pins have up to 229 ps of slew at typical (limit 150). The flow balances the
+  taps again on the global routes, where the latest tap sets the target for all.
+  In run g11 that was lane 1's trunk, whose branch across the array's column gap
+  the router had detoured over Metal5, and the taps were balanced to 3.004 to
+  3.188 ns. With a line of its own for each large gate's trunk (trial K20) and
+  the gate of `coarse.previous` split at the array (trial K18), the latest tap
+  on the first global routes, less its removable balancing buffers, is 2.678 ns.
+  Neither is routed yet.
 - The repair stage on the extracted routes (`make eco`) is not in the chain to
   the final views. In run e4 its detailed routing rerouted trunk nets that it
   never touched and cut `clk_core` at the port pin, and its repairs timed every
-  changed net without its wire.
+  changed net without its wire. The stage now times changed nets on the fitted
+  placement estimate while the others keep their extraction (trial E3), and it
+  stops if its routing rewrites an untouched clock or port net; it has not yet
+  run on routes with these changes.
+- The global-route stage's setup repair strings `buf_1` cells in series on the
+  net from `_233893_` in the angle unit (19 cells and 2.1 ns in trial K16, 2.6 ns
+  in run g11), on the worst path. Removing the chain on the global routes made
+  the joined net return at 111 fF and another path worse (trial K17), so the
+  cause, a detour of that net in the crowded area above the array, is open.
+- The tree stage of commits 034e104 to 4069d7e left 246 lane registers without a
+  clock (fixed in commit 31db6fe); the tree and global-route stages now stop on
+  unclocked registers.
 - 46 pins exceed the slew limit and 40 the capacitance limit at the slow corner
   (run f5). The global-route stage now repairs with 20% margin, not yet routed.
 - 98 nets break the antenna ratio on the detailed routes (run f5), though the
