@@ -110,7 +110,7 @@ puts "eco: setup repaired after [elapsed] s"
 # launched paths keep 0.1 ns and its clock arrives by 2.6 ns without the derate, inside the
 # specification's insertion delay of 2.7 ns. Hold repair follows.
 set latest_clock [expr {2.6 * 1.05}]
-set pad_delay_ns [expr {$pad_delay * 1e9}]
+set pad_delay_ns 0.13
 set skewed 0
 set skew_buffers 0
 set skewed_registers {}
