@@ -715,6 +715,51 @@ global route. Hold is at the fast corner.
      -
      -
      - first global routes: latest tap less its removable balancing buffers 2.678 ns (K19: 3.124 ns)
+   * - r7
+     - 066fa75
+     - detailed route of g11's database, by hand (trial, twelve threads)
+     - -1.19
+     - -6.36
+     - -0.01
+     -
+     - 0
+     - 12 passes, 5,814 s; 88 antenna nets; figures of the final stage f6 on its nominal extraction; clock 3.023 ns and 0.525 ns at slow
+   * - E5
+     - 066fa75
+     - repair stage on r7's routes (trial, six threads)
+     - -1.54
+     - -14.02
+     - +0.03
+     -
+     -
+     - from -1.51 ns and -30.83 ns on the extraction at sign-off's slow wire scale; taps 2.831 to 3.017 ns; 1,019 nets changed
+   * - p25
+     - 066fa75
+     - placement, eighth pass (clean checkout of 1d080ce, channel blockages)
+     - +0.12
+     - 0
+     -
+     -
+     -
+     - 52.41% starting utilization
+   * - c12
+     - 066fa75
+     - tree, eighth pass
+     - 0.00
+     - 0
+     - +0.08
+     -
+     -
+     - 375 balancing buffers, 1,760 hold buffers
+   * - g12
+     - 066fa75
+     - global route, eighth pass
+     - -0.38
+     - -1.03
+     - +0.05
+     - 0
+     -
+     - taps balanced to 2.454 to 2.630 ns on the global routes; first routes -1.73 ns; 1,875 s
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -724,4 +769,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1 and K20).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12 and r8).

@@ -261,3 +261,56 @@ do not. The worst first-route paths of B1 are clock-gate enables from
 ``registers.access_addr`` to ``registers.next_alloc_entry``, up to -1.67 ns on
 nets of 560 to 630 µm behind weak drivers, which the stage's repair buffers. The
 global-route stage's repairs, detailed routing and sign-off were not run on B1.
+
+Trial r7 and its final database
+-------------------------------
+
+The router reached no marker after twelve passes (49,268, 21,478, 19,976,
+1,491, 433, 191, 83, 20, 15, 15, 15, 0) in 5,814 s at twelve threads, against
+25 minutes for one pass at eight threads in run r6. It left 88 nets over the
+antenna ratio, which the route stage does not repair. The final stage (f6,
+224 s) read WNS -1.19 ns, TNS -6.36 ns and hold -0.01 ns on its own nominal
+extraction. The own checks, run by hand on f6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Figures on f6
+   * - Clock report (extracted, sign-off's wire scale)
+     - slow 3.023 ns insertion, 0.525 ns skew (insertion misses 2.7 ns); typical
+       1.974 and 0.348 ns; fast 1.429 and 0.281 ns
+   * - Wire capacitance, estimate against OpenRCX
+     - Metal2 +3.6%, Metal3 -3.2%, Metal4 -1.6%, Metal5 -1.7%, TopMetal1 +16.7%
+       (5.96 against 5.10 pF, misses 10%); resistance of all layers and vias
+       16,394 against 16,393 kΩ
+   * - Slack correlation, global route against sign-off
+     - worst difference 761 ps, mean 226 ps, 95th percentile 472 ps on the 500
+       worst endpoints (limit 200 ps)
+   * - 95th-percentile slack loss to sign-off
+     - placement 857 ps (margin 250 ps), tree 672 ps (150 ps), global route
+       297 ps (0 ps)
+   * - Cell roles
+     - pass
+
+This is the first routed run with the fitted layer RC. The capacitance of
+Metal2 to Metal5 now lies within 4% of the extraction (run f5 with the
+platform's values: up to 11.8%), and TopMetal1 misses on 2% of the wire. The
+slack losses of placement and tree include the global-route balancing, which
+moved every tap by up to 0.9 ns after those stages, and the detours that trial B1
+removes.
+
+The repair stage on r7
+----------------------
+
+Trial E4 ran ``flow/eco.tcl`` on r7's routes at six threads and stopped at the
+clock delay step, which read the balancing buffer's delay from a variable that
+the balancing procedure keeps to itself. Trial E5 ran it again with the value
+set in the stage. On the extraction (slow corner at 1.12 times the wire
+capacitance) r7 reads WNS -1.51 ns, TNS -30.83 ns and hold +0.01 ns, and the
+taps' means spread over 0.354 ns. The stage balanced them to 2.831 to 3.017 ns
+(40 buffers added, 47 removed), buffered 10 clock sinks over 200 ps of slew,
+repaired slew, capacitance and setup (WNS -1.54 ns, TNS -14.02 ns), delayed no
+register's clock, added 69 hold buffers (+0.03 ns) and changed 1,019 nets, 693
+of which it unrouted for routing again.
