@@ -112,13 +112,10 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   left. The coarse estimator's accumulation, the worst placed path with those
   estimates, is now a pair of prefix adders (RTL 8ea2b50, run p20: +0.26 ns).
   Neither is routed yet.
-- The `rtl` check fails on run f5: 2,616 RTL registers have no partner in the
-  final netlist and 547 next states differ downstream of them, while `equiv` and
-  the gate-level simulations pass on the same netlist. Trial K8 traced it to 44
-  register bits that the RTL held and synthesis removed as redundant. RTL
-  066fa75 holds each value once, and `--only rtl` proves all 11,332 registers on
-  its synthesized netlist (trial K12). No whole run has checked its final
-  netlist, so the pending row stays.
+- The `rtl` check failed on run f5, because 44 register bits that the RTL held
+  and synthesis removed found no partner (trial K8). RTL 066fa75 holds each
+  value once, and the sign-off run on trial r7's final database (RTL 066fa75)
+  proves every item of `rtl`, so its pending row is removed.
 - The clock's insertion delay. On the extracted routes of run f5 the slow
   corner reads 2.822 ns with 0.627 ns of skew (limits 2.7 and 0.6), and six clock
   pins have up to 229 ps of slew at typical (limit 150). The flow balances the
