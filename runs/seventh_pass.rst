@@ -314,3 +314,21 @@ taps' means spread over 0.354 ns. The stage balanced them to 2.831 to 3.017 ns
 repaired slew, capacitance and setup (WNS -1.54 ns, TNS -14.02 ns), delayed no
 register's clock, added 69 hold buffers (+0.03 ns) and changed 1,019 nets, 693
 of which it unrouted for routing again.
+
+Its detailed routing then rewrote the whole block, not only the changed nets.
+The router started from r7's routes and reached no marker after seven passes
+(3,908, 1,248, 1,220, 139, 1, 1, 0; 23 min 28 s for the routing itself at six
+threads), and afterwards the wire of every one of the 93,345 nets that the stage
+had not changed differed from before in its shape count or length. Among them
+were 5,277 clock and port nets, so the stage stopped, as it now must::
+
+   eco: detailed route done after 2520 s
+   eco: 93345 of 93345 untouched nets were routed again
+   ERROR: routing changed 5277 untouched clock or port nets: clock_pad_grt_454_net ...
+
+This confirms the first fault of run e4 as a property of the router, which
+rewrites every net when it runs on a routed database, and not of the stage's
+unrouting. The repair stage therefore cannot keep the balanced trunk as routed.
+It has to be built as repair, routing of the whole block again, extraction and
+a check of the result, round by round, and that is not done yet. The stage
+stays out of the chain.
