@@ -732,7 +732,7 @@ global route. Hold is at the fast corner.
      - +0.03
      -
      -
-     - from -1.51 ns and -30.83 ns on the extraction at sign-off's slow wire scale; taps 2.831 to 3.017 ns; 1,019 nets changed
+     - from -1.51 ns and -30.83 ns on the extraction at sign-off's slow wire scale; taps 2.831 to 3.017 ns; 1,019 nets changed; its routing rewrote all 93,345 untouched nets, 5,277 of them clock or port nets, and the stage stopped
    * - p25
      - 066fa75
      - placement, eighth pass (clean checkout of 1d080ce, channel blockages)

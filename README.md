@@ -131,8 +131,11 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   never touched and cut `clk_core` at the port pin, and its repairs timed every
   changed net without its wire. The stage now times changed nets on the fitted
   placement estimate while the others keep their extraction (trial E3), and it
-  stops if its routing rewrites an untouched clock or port net; it has not yet
-  run on routes with these changes.
+  stops if its routing rewrites an untouched clock or port net. On trial r7's
+  routes (trial E5) the router rewrote the wire of every one of the 93,345 nets
+  that the stage had not changed, 5,277 of them clock or port nets, and the
+  stage stopped there. It has to be rebuilt as rounds of repair, routing of the
+  whole block, extraction and a check.
 - The global-route stage's setup repair strings `buf_1` cells in series on the
   net from `_233893_` in the angle unit (19 cells and 2.1 ns in trial K16, 2.6 ns
   in run g11), on the worst path. Removing the chain on the global routes made
