@@ -332,3 +332,49 @@ unrouting. The repair stage therefore cannot keep the balanced trunk as routed.
 It has to be built as repair, routing of the whole block again, extraction and
 a check of the result, round by round, and that is not done yet. The stage
 stays out of the chain.
+
+Sign-off run on f6
+------------------
+
+``signoff run signoff/ulsync.toml -j 8`` on trial r7's final database (f6), by
+hand and without ``--record``, ended SIGNOFF FAIL: 24 checks pass, ``rtl`` and
+``record`` fail, and ``antenna``, ``slack``, ``clocks`` and ``electrical`` stay
+open under their pending rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - f5 (run of record, RTL cb96c56)
+     - f6 (trial r7, RTL 066fa75)
+   * - ``slack``
+     - setup -1.609 ns at slow, 366 endpoints
+     - setup -1.5105 ns at slow, 126 of 23,227 endpoints, 25.62 ns in all
+       (``fit.angle_unit.x[7]`` to ``x[2]``); hold met in both modes
+   * - ``electrical``
+     - 46 pins over the slew limit, 40 over the capacitance limit at slow
+     - 1 pin over the slew limit in each mode (``reference.store.memory/A_MEN``,
+       0.657 ns against 0.595 ns), none over capacitance
+   * - ``clocks``
+     - six clock pins over 150 ps at typical, up to 229.45 ps
+     - ten clock pins over 150 ps at typical, up to 216.42 ps
+       (``coarse.previous_difference[0][6]``)
+   * - ``antenna``
+     - 98 nets
+     - 88 nets, up to a ratio of 531.66 on Metal3 at a pin register of bank 1
+   * - ``rtl``
+     - fails on 44 unpaired register bits
+     - every item proved; fails only because the pending row then has nothing
+       to hold, so the row is removed
+   * - ``record``
+     - passes
+     - fails: power 64.736 mW against 72.782 mW recorded from f5, since this run
+       was not recorded
+
+``equiv``, ``gatesim``, ``crossings``, ``lvs``, ``drc``, ``routing``, ``power``,
+``ir``, ``grid``, ``macros``, ``corners``, ``sdc``, ``constrained``,
+``exceptions``, ``placement``, ``structure``, ``size``, ``bench``,
+``coverage``, ``mutants``, ``design`` and ``lock`` pass. The run took about 40
+minutes beside the other work. Its figures are a trial's: the database was
+routed by hand from a global route that missed the stage's bar.
