@@ -36,13 +36,24 @@ timing figures of the sixth pass leave out their paths. With the tree fixed
 (commit 31db6fe) and a clock gate split at the LTF buffer array (trial K18), its
 global route (run g11) read WNS -1.58 ns and missed the stage's bar of -1.5 ns.
 Its database was routed by hand as trial r7, outside `make`, to measure the
-extraction and the repair stage; trial figures are not of record. Two changes
+extraction and the repair stage; trial figures are not of record. The router
+reached no marker in 5,814 s at twelve threads. A sign-off run on r7's final
+database passes 24 checks, `rtl`, `equiv`, `lvs` and `drc` among them, and
+leaves open setup at -1.51 ns (126 endpoints, in the angle unit), one pin over
+the slew limit, ten clock pins over 150 ps at typical and 88 antenna nets; the
+clock's extracted insertion delay is 3.023 ns at slow with 0.525 ns of skew, and
+the fitted layer capacitance lies within 4% of the extraction on Metal2 to
+Metal5. Two changes
 made since wait for the next pass: a soft blockage of 50% density over each pin
 channel of the array, which keeps other units' logic out (trial B1: placement
 +0.12 ns, first global routes -1.67 ns against -3.30 ns), and a line of its own
 for each large gate's trunk where the branches leave the macros (trial K20: the
 latest tap, less its removable balancing buffers, 2.678 ns against 3.124 ns on
-the first global routes).
+the first global routes). The eighth pass (`runs/eighth_pass.rst`), `make
+signoff` from a clean checkout of commit 1d080ce with both, placed at +0.12 ns
+and reached the global routes at WNS -0.38 ns, TNS -1.03 ns, with the taps
+balanced to 2.454 to 2.630 ns (run g12); its detailed routing was still running
+at the end of the session.
 
 ![Routed layout of run f5](runs/fourth_pass.png)
 
