@@ -336,6 +336,9 @@ stays out of the chain.
 Sign-off run on f6
 ------------------
 
+.. image:: seventh_pass.png
+   :alt: Routed layout of trial r7 (GDS of f6, drawn by flow/final_image.py)
+
 ``signoff run signoff/ulsync.toml -j 8`` on trial r7's final database (f6), by
 hand and without ``--record``, ended SIGNOFF FAIL: 24 checks pass, ``rtl`` and
 ``record`` fail, and ``antenna``, ``slack``, ``clocks`` and ``electrical`` stay
