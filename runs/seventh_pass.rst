@@ -9,8 +9,9 @@ same checkout at commit 4069d7e (run c10). The equivalence check then showed
 that the tree left 246 lane registers without a clock, so the run was stopped
 again and restarted at commit 31db6fe (run c11). Synthesis, floorplan, grid and
 placement were kept each time, since none of their inputs had changed, and the
-tree and every later stage ran again. The commits between touch only the tree
-stage, the repair stage (which is not in the chain) and the records.
+tree and every later stage ran again. The commits from 6e59778 to 31db6fe touch
+only the tree stage, the repair stage (which is not in the chain) and the
+records.
 
 Unclocked lane registers
 ------------------------
