@@ -25,7 +25,7 @@ that it cannot pair (see open items). Every check that is not met stands in
 across a hierarchy does not apply. The repair stage on the extracted routes
 (`make eco`) is not yet in the chain to the final views.
 
-No later pass has reached the final database. The fifth pass (commit c6cc98c,
+No later pass has reached the final database through `make`. The fifth pass (commit c6cc98c,
 `runs/fifth_pass.rst`) ended in detailed routing with 431 markers below the
 north pin channel, and the sixth (`runs/sixth_pass.rst`, commit 034e104, RTL
 066fa75) was stopped in detailed routing. The seventh pass
@@ -43,13 +43,14 @@ leaves open setup at -1.51 ns (126 endpoints, in the angle unit), one pin over
 the slew limit, ten clock pins over 150 ps at typical and 88 antenna nets; the
 clock's extracted insertion delay is 3.023 ns at slow with 0.525 ns of skew, and
 the fitted layer capacitance lies within 4% of the extraction on Metal2 to
-Metal5. Two changes
-made since wait for the next pass: a soft blockage of 50% density over each pin
-channel of the array, which keeps other units' logic out (trial B1: placement
-+0.12 ns, first global routes -1.67 ns against -3.30 ns), and a line of its own
-for each large gate's trunk where the branches leave the macros (trial K20: the
-latest tap, less its removable balancing buffers, 2.678 ns against 3.124 ns on
-the first global routes). The eighth pass (`runs/eighth_pass.rst`), `make
+Metal5.
+
+Two changes followed: a soft blockage of 50% density over each pin channel of
+the array, which keeps other units' logic out (trial B1: placement +0.12 ns,
+first global routes -1.67 ns against -3.30 ns), and a line of its own for each
+large gate's trunk where the branches leave the macros (trial K20: the latest
+tap, less its removable balancing buffers, 2.678 ns against 3.124 ns on the
+first global routes). The eighth pass (`runs/eighth_pass.rst`), `make
 signoff` from a clean checkout of commit 1d080ce with both, placed at +0.12 ns
 and reached the global routes at WNS -0.38 ns, TNS -1.03 ns, with the taps
 balanced to 2.454 to 2.630 ns (run g12); its detailed routing was still running
