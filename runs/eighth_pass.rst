@@ -43,4 +43,37 @@ Runs
 
 The global-route stage's figures are the best of any pass so far: the taps are
 0.55 ns earlier than in g11 and 0.39 ns earlier than in K16, and setup is within
-0.4 ns. Detailed routing (run r8) started at once.
+0.4 ns. The worst path still ends at ``fit.angle_unit.x[15]``, where an
+``o21ai_1`` drives 86 fF in 0.69 ns, with 0.18 ns of launch-capture skew, and
+the setup repair again strung a chain of twelve ``buf_1`` on one net.
+
+Detailed routing
+----------------
+
+Run r8 started at 06:13 at twelve threads, beside the repair-stage trial and the
+sign-off run of trial r7 until about 06:45. Its markers after each pass, against
+trial r7 on the old floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Markers after passes 0 to 9
+   * - r7
+     - 49,268, 21,478, 19,976, 1,491, 433, 191, 83, 20, 15, 15 (0 after pass 11)
+   * - r8
+     - 43,641, 18,762, 18,212, 1,713, 1,079, 1,026, 930, 861, 739, 687
+
+The first passes go faster than r7's, but from the fourth pass on the markers
+stay in one place. After the fifth pass (``drc.rpt-5.rpt``, 1,026 markers) they
+lie over the west column of the LTF buffer array (x 1,300 to 2,000 µm, y 500
+to 800 µm): 636 on Metal4, 274 on Metal5, 59 on Via4 and 48 on TopMetal1, mostly
+shorts of signal wires with the SRAMs' Metal4 supply stripes (2.8 µm wide every
+11.2 µm across each macro) and the macro grid's Metal5 straps. With the channels
+at 31 to 36% instead of 55 to 60%, more nets cross the array, and the global
+router counts the Metal4 tracks between the SRAMs' supply stripes as capacity
+(trial B1 measured TopMetal1 use at 5.23% against 2.16%). The global route needs
+to see no Metal4 over the macros, so that such nets cross on TopMetal1; that is
+the next change to judge at global route. The session ended with r8 still
+routing, so the eighth pass has no routed database.

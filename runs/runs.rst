@@ -760,6 +760,15 @@ global route. Hold is at the fast corner.
      - 0
      -
      - taps balanced to 2.454 to 2.630 ns on the global routes; first routes -1.73 ns; 1,875 s
+   * - r8
+     - 066fa75
+     - detailed route, eighth pass (not finished)
+     -
+     -
+     -
+     -
+     - 687
+     - markers after pass 9, over the array's west column on Metal4 and Metal5 against the SRAMs' supply stripes; stopped by the end of the session
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
