@@ -27,7 +27,16 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 # while 0.3, 0.15 and 0.05 routed with no overflow in 3 minutes 54 seconds.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+
+# Count only the TopMetal1 tracks that the detailed router can fill
+# TopMetal1's tracks lie 2.28 um apart, but a minimum wire (1.64 um) with its spacing (1.64 um)
+# needs 3.28 um, so only every second track holds a wire, 1.6 wires in a 7.2 um routing cell. The
+# router counted three or four tracks there. Run g12 laid 36,722 um of TopMetal1 over the SRAMs'
+# interiors, where Metal1 to Metal4 are obstructed, and its detailed routing (r8) stalled over the
+# LTF buffer array, where the crossings fell back to Metal4 and Metal5 and shorted to the SRAMs'
+# supply pins and straps (1,026 markers after five passes). A reserve of 0.35 leaves one or two.
+set_global_routing_layer_adjustment TopMetal1 0.35
 
 # Route globally
 # The router stops after 30 passes and the overflow left is judged below. It writes a congestion
