@@ -69,11 +69,61 @@ The first passes go faster than r7's, but from the fourth pass on the markers
 stay in one place. After the fifth pass (``drc.rpt-5.rpt``, 1,026 markers) they
 lie over the west column of the LTF buffer array (x 1,300 to 2,000 µm, y 500
 to 800 µm): 636 on Metal4, 274 on Metal5, 59 on Via4 and 48 on TopMetal1, mostly
-shorts of signal wires with the SRAMs' Metal4 supply stripes (2.8 µm wide every
-11.2 µm across each macro) and the macro grid's Metal5 straps. With the channels
-at 31 to 36% instead of 55 to 60%, more nets cross the array, and the global
-router counts the Metal4 tracks between the SRAMs' supply stripes as capacity
-(trial B1 measured TopMetal1 use at 5.23% against 2.16%). The global route needs
-to see no Metal4 over the macros, so that such nets cross on TopMetal1; that is
-the next change to judge at global route. The session ended with r8 still
-routing, so the eighth pass has no routed database.
+shorts of signal wires with the SRAMs' Metal4 supply pins and the macro grid's
+Metal5 straps. The session ended with r8 still routing, so the eighth pass has
+no routed database.
+
+Cause of the stall
+------------------
+
+The nets with the most markers run from a buffer in channel A to the pin
+registers of both banks, in channels A and B, so they cross two rows of SRAMs
+and the gap between them (``net29167``: 57 markers, a ``buf_8`` at (1,614,
+912) µm driving ``data_pin[0][16]`` of both banks at y = 909 and 531 µm). Their
+guides cross the rows on TopMetal1 in a single 7.2 µm column, and the markers
+lie where the detailed router left those guides for Metal4 and Metal5 inside
+the macros.
+
+Metal4 is not the cause. Over an SRAM it is covered by the supply pins (2.81 µm
+wide) and obstructions (2.29 µm) with 0.26 µm between them, and the global
+router already sees that: inside the macros, 8 µm in from their edges, g12 has
+no Metal4 guide at all. TopMetal1 is. Its tracks lie 2.28 µm apart, but a wire
+of the minimum width (1.64 µm) and its spacing (1.64 µm) need 3.28 µm, so only
+every second track can hold a wire, 1.6 wires in a 7.2 µm routing cell against
+the three or four tracks that the global router counts there. Inside the
+macros g12 laid 36,722 µm of TopMetal1 guides on 268 nets (g11: 21,069 µm over
+the macros, edges included), and where their columns were full the detailed
+router fell back to the layers below.
+
+Trial T10 routed c12's database globally with a reserve of 0.35 on TopMetal1
+(commit 1c965da), which leaves one or two of its tracks in each cell. The other
+layers' reserves are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First global routes of c12
+     - g12
+     - T10
+   * - TopMetal1 guides inside the macros
+     - 36,722 µm, 268 nets
+     - 462 µm, 10 nets
+   * - Metal5 guides inside the macros
+     - 26,702 µm, 91 nets
+     - 25,172 µm, 47 nets
+   * - TopMetal1 demand
+     - 7,234 of 131,922
+     - 1,531 of 80,136
+   * - Wire length
+     - 6,885,705 µm
+     - 7,018,660 µm
+   * - Overflow
+     - 0
+     - 0
+   * - WNS, TNS before repair
+     - -1.73 ns, -22.42 ns
+     - -1.73 ns, -32.95 ns
+
+The crossings now go round the macros, through the gaps between the columns
+and rows, for 1.9% more wire. The ninth pass carries the change.

@@ -769,6 +769,15 @@ global route. Hold is at the fast corner.
      -
      - 687
      - markers after pass 9, over the array's west column on Metal4 and Metal5 against the SRAMs' supply stripes; stopped by the end of the session
+   * - T10
+     - 066fa75
+     - first global route of c12 with a reserve of 0.35 on TopMetal1 (trial, eight threads)
+     - -1.73
+     - -32.95
+     -
+     - 0
+     -
+     - 462 µm of TopMetal1 guides inside the SRAMs against 36,722 µm in g12
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -778,4 +787,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12 and r8).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10).

@@ -54,9 +54,9 @@ first global routes). The eighth pass (`runs/eighth_pass.rst`), `make
 signoff` from a clean checkout of commit 1d080ce with both, placed at +0.12 ns
 and reached the global routes at WNS -0.38 ns, TNS -1.03 ns, with the taps
 balanced to 2.454 to 2.630 ns (run g12). Its detailed routing (run r8) had 687
-markers left after nine passes, over the array, where the global router had
-used Metal4 between the SRAMs' supply stripes, and was stopped by the end of the
-session.
+markers left after nine passes, over the array, where the global router had laid
+TopMetal1 across the SRAMs at twice the density that its tracks allow, and was
+stopped by the end of the session.
 
 ![Routed layout of run f5](runs/fourth_pass.png)
 
@@ -155,10 +155,13 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   in run g11), on the worst path. Removing the chain on the global routes made
   the joined net return at 111 fF and another path worse (trial K17), so the
   cause, a detour of that net in the crowded area above the array, is open.
-- Detailed routing of the eighth pass (run r8) stalls over the LTF buffer array:
-  with the channels emptier, more nets cross the array, and the global router
-  counts the Metal4 tracks between the SRAMs' supply stripes, where the detailed
-  router then shorts against them (636 of 1,026 markers after pass 5 on Metal4).
+- Detailed routing of the eighth pass (run r8) stalled over the LTF buffer
+  array. Nets from channel A to both banks crossed the SRAMs on TopMetal1, whose
+  tracks lie closer than a wire and its spacing, so the global router counted
+  twice the wires that fit, and the detailed router fell back to Metal4 and
+  Metal5 inside the macros. The global route now reserves 0.35 of TopMetal1
+  (trial T10: 462 µm of TopMetal1 guides inside the macros against 36,722 µm);
+  the ninth pass carries it.
 - The tree stage of commits 034e104 to 4069d7e left 246 lane registers without a
   clock (fixed in commit 31db6fe); the tree and global-route stages now stop on
   unclocked registers.
