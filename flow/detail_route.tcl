@@ -19,8 +19,9 @@ detailed_route -output_drc $build/route/drc.rpt \
 puts "route: detailed route done after [elapsed] s"
 
 # Count what is left
-# Antennas are not repaired here. One round of repair on the detailed routes inserted 426 diodes,
-# and routing them again reopened the crowded Metal4 over the SRAMs for more than 20 passes.
+# Antennas are not repaired here. A round of repair and routing on the detailed routes rewires
+# every net, and on run r9 it left clk_core's wire off its port pin (trial A1), so the extraction
+# of that database stops (STA-1670).
 # The stage writes its database even when violations remain, so that the final views and the
 # sign-off run show them. The counts go to route/violations.txt.
 set violations [detailed_route_num_drvs]
