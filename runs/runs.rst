@@ -778,6 +778,60 @@ global route. Hold is at the fast corner.
      - 0
      -
      - 462 µm of TopMetal1 guides inside the SRAMs against 36,722 µm in g12
+   * - p26
+     - 066fa75
+     - placement, ninth pass (clean checkout of 1c965da)
+     - +0.12
+     - 0
+     -
+     -
+     -
+     - 52.41% starting utilization; p25 repeated
+   * - c13
+     - 066fa75
+     - tree, ninth pass
+     - 0.00
+     - 0
+     - +0.08
+     -
+     -
+     - c12 repeated
+   * - g13
+     - 066fa75
+     - global route, ninth pass, TopMetal1 reserve 0.35
+     - -0.47
+     - -1.43
+     - +0.04
+     - 0
+     -
+     - taps balanced to 2.456 to 2.610 ns; first routes -1.73 ns; 1,654 s
+   * - r9
+     - 066fa75
+     - detailed route, ninth pass
+     -
+     -
+     -
+     -
+     - 0
+     - 9 passes, 3,867 s at twelve threads; 89 antenna nets
+   * - f7
+     - 066fa75
+     - final and sign-off, ninth pass (run of record)
+     - -0.707
+     - -4.206
+     - +0.029
+     -
+     - 0
+     - sign-off figures at slow; clock 2.441 ns and 0.427 ns at slow; 25 checks pass, antenna, slack and clocks open; 175 min in all
+   * - A1
+     - 066fa75
+     - antenna repair and detailed route on r9's routes (trial, four threads)
+     -
+     -
+     -
+     -
+     - 0
+     - 89 to 5 antenna nets in 1,860 s; every net rewired; clk_core's wire left off its port pin, extraction stopped (STA-1670)
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -787,4 +841,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trial A1).
