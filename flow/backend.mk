@@ -36,13 +36,12 @@ $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(@D)
 	$(call timed,route,$(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
 
-# Tap balancing, repairs and antenna repair on the extracted routes
-# The stage is not yet in the chain to the final views: its first run (e4) cut the clock port's
-# wire at the pin, and the final stage's extraction then failed.
+# Rounds of repair, routing, extraction and connectivity check on the detailed routes
+# The stage is not yet in the chain to the final views.
 eco: $(BUILD_DIR)/eco/ulsync.odb
 
 $(STAMPS)/eco.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
-	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
+	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/spef_scale.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
 		$(PLATFORM_DIR)/rcx_patterns.rules,THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco/ulsync.odb: $(STAMPS)/eco.sha256

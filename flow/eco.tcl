@@ -2,22 +2,9 @@
 
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/hold_repair.tcl
-source $::env(FLOW_DIR)/clock_taps.tcl
 set build $::env(BUILD_DIR)
 set eco $build/eco
-
-# Extract the detailed routes in a session of their own
-# Extraction drops the router's patches from the database that it runs on, so this session reads
-# only the SPEF that it writes.
-exec env EXTRACT_DB=$build/route/ulsync.odb EXTRACT_SPEF=$eco/routed.spef \
-    openroad -no_splash -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-
-# Derive the corner parasitics
-# The slow corner takes the maximum wire capacitance and the fast corner the minimum, 12% above and
-# below the nominal extraction, as the sign-off run's corner parasitics do.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $eco/routed.spef > $eco/routed_$corner.spef
-}
+file mkdir $eco
 
 read_db $build/route/ulsync.odb
 source $rc_script
@@ -25,51 +12,51 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/flow.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 puts "eco: read [llength [$block getInsts]] instances after [elapsed] s"
 
-# Read the extracted parasitics
-# The resizer times a net that it adds or changes on its own estimate. With the source left at the
-# read SPEF it used none, so such nets had no wire (run e4: a new buf_1 drove 517 fF at 3.25 ns of
-# slew). With the source set to placement, each changed net gets the fitted, corner-scaled layer RC
-# on its Steiner tree, while every other net keeps its extracted parasitics (trial E3).
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco/routed_$corner.spef
-}
-::est::set_parasitics_src placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco/electrical_before.rpt
+# Take out the filler cells
+# The final stage fills the rows again, and the legalizer needs the free sites.
+remove_fillers
+write_db $eco/round_0.odb
 
-# Remember the placement and the connections
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+# Extract a round's database and read the figures of its extraction
+# The extraction runs in a session of its own, because it reorders the wires of the database that
+# it reads and drops the router's patches. That session stops on an open net.
+proc extract_round {round} {
+    global eco
+    set start [clock seconds]
+    if {[catch {exec env EXTRACT_DB=$eco/round_$round.odb EXTRACT_SPEF=$eco/round_$round.spef \
+            openroad -no_splash -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr}]} {
+        stage_error "extraction or connectivity check of round $round failed"
+    }
+    set file [open $eco/round_${round}_timing.txt]
+    set figures [read $file]
+    close $file
+    dict set figures extract_time [expr {[clock seconds] - $start}]
+    return $figures
 }
-proc connections {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set wiring {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set wiring [$net getName] [connections $net]
-}
-global_route -start_incremental
 
-# Balance the taps on the extracted clock
-# The taps were balanced on placement estimates, and on the extracted routes of run f3 their mean
-# arrivals spread over 0.73 ns.
-set pad_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-balance_taps eco
-set means [tap_arrivals]
-puts [format "eco: tap means %.3f to %.3f ns on estimates of the changed nets" \
-    [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}]]
+# Report a round's figures on one line and in the stage's table
+proc report_round {round figures} {
+    global eco
+    set line [list round $round]
+    dict for {name value} $figures {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} {
+            set value [format %.3f $value]
+        }
+        lappend line $name $value
+    }
+    puts "eco: $line"
+    set file [open $eco/rounds.txt a]
+    puts $file $line
+    close $file
+}
 
-# Put a clock buffer between a sink pin and its net
+# Buffer a clock sink pin from its net
 proc buffer_sink {iterm name} {
-    global block pad_master
-    set buffer [odb::dbInst_create $block $pad_master $name]
+    global block sink_buffer
+    set buffer [odb::dbInst_create $block $sink_buffer $name]
     $buffer setLocation {*}[[$iterm getInst] getLocation]
     $buffer setPlacementStatus PLACED
     set link [odb::dbNet_create $block ${name}_net]
@@ -79,180 +66,188 @@ proc buffer_sink {iterm name} {
     $iterm connect $link
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $link
-    return $buffer
 }
 
-# Buffer clock sinks with a slow edge
-# Detailed placement after the tree moved a few registers away from their cluster, up to 144 um,
-# and one of them saw 220 ps of clock slew at the typical corner on run f3 (limit 150 ps). A
-# register whose clock slew exceeds 200 ps at the slow corner gets a buffer beside it.
-set slow_sinks 0
-foreach pin [all_registers -clock clk_core -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[get_property $pin slew_max] > 0.2 && ![[[$iterm getInst] getMaster] isBlock]} {
-        buffer_sink $iterm clock_near_$slow_sinks
-        incr slow_sinks
+# Sorted pins of a net
+proc connections {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+# Measure the routed database
+file delete $eco/rounds.txt
+set figures(0) [extract_round 0]
+dict set figures(0) antenna_nets [check_antennas]
+report_round 0 $figures(0)
+set best 0
+set sink_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+
+# Repair and route in rounds
+# Each round repairs on the last extraction, routes the whole block again and is extracted and
+# timed. The router rewrites every net of a routed database, untouched clock trunks included (trial
+# E5), so a round is judged only on its own extraction. A round that loses slow-corner setup WNS or
+# TNS, breaks hold or leaves router markers is not kept, and the rounds end there. A third round
+# runs only if the second gained 0.1 ns of WNS. The taps are not balanced again here, since the
+# rerouted trunks do not keep the balance (run f4: one trunk 0.6 ns earlier). With the balancing
+# and the clock delay step, the repairs of trial E5 reached -1.54 ns before routing, and -1.48 ns
+# without them (trial E6).
+for {set round 1} {$round <= 3} {incr round} {
+    set previous [expr {$round - 1}]
+    set round_start [elapsed]
+    puts "eco: round $round from round $previous"
+
+    # Read the previous round's extraction
+    # Every net that the repairs add or change is timed on the fitted layer RC of its placement
+    # Steiner tree, the rest on their extraction (trial E3).
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco/round_${previous}_$corner.spef
     }
-}
-puts "eco: $slow_sinks clock sinks with over 200 ps of slew at the slow corner buffered"
+    ::est::set_parasitics_src placement
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
 
-# Repair slew, capacitance and fanout
-repair_design
-puts "eco: design repaired after [elapsed] s"
-
-# Repair setup at the slow corner by sizing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-puts "eco: setup repaired after [elapsed] s"
-
-# Delay the clock of registers that still capture late
-# Sizing leaves some paths short, while the paths that their end registers launch have slack. Such
-# a register gets clock buffers in front of its clock pin, one for about 130 ps, as long as its own
-# launched paths keep 0.1 ns and its clock arrives by 2.6 ns without the derate, inside the
-# specification's insertion delay of 2.7 ns. Hold repair follows.
-set latest_clock [expr {2.6 * 1.05}]
-set pad_delay_ns 0.13
-set skewed 0
-set skew_buffers 0
-set skewed_registers {}
-# Path ends go stale once the netlist changes, so only the endpoint names are kept.
-set ends [lmap end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 0.0 -sort_by_slack] {get_full_name [get_property $end endpoint]}]
-foreach end $ends {
-    set pin [lindex [get_pins -quiet $end] 0]
-    if {$pin eq "" || [$pin is_top_level_port]} continue
-    set register [get_full_name [$pin instance]]
-    if {[dict exists $skewed_registers $register]} continue
-    dict set skewed_registers $register 1
-    set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getSigType] ne "CLOCK"} continue
-    set output [get_pins -quiet $register/Q]
-    if {[llength $output] == 0} continue
-    set need [expr {0.05 - [get_property $pin slack_max]}]
-    set launched [get_property $output slack_max]
-    set room [expr {[string is double -strict $launched] ? $launched - 0.1 : 10.0}]
-    set late [expr {$latest_clock - 1e9 * [arrival [lindex [get_pins $register/CLK] 0]]}]
-    set count [expr {min(int(ceil($need / $pad_delay_ns)), int(floor($room / $pad_delay_ns)), int(floor($late / $pad_delay_ns)))}]
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-        buffer_sink $clock_pin clock_skew_$skew_buffers
-        incr skew_buffers
+    # Remember the placement and the connections
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
     }
-    if {$count > 0} {
-        incr skewed
+    set wiring {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set wiring [$net getName] [connections $net]
     }
-}
-puts "eco: $skew_buffers clock buffers delay $skewed registers"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-puts "eco: setup repaired again after [elapsed] s"
+    global_route -start_incremental
 
-# Repair hold at both corners with the delay cells of the hold list
-repair_hold 0.03
-puts "eco: hold repaired after [elapsed] s"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-# Legalize the new and resized cells only
-# Every other cell is locked meanwhile, so that its wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Unroute every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    # Buffer clock sinks with a slow edge
+    # A register whose clock slew exceeds 200 ps at the slow corner gets a buffer beside it. Such
+    # registers were moved away from their cluster by legalization after the tree (up to 144 um).
+    set slow_sinks 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[get_property $pin slew_max] > 0.2 && ![[[$iterm getInst] getMaster] isBlock]} {
+            buffer_sink $iterm clock_near_${round}_$slow_sinks
+            incr slow_sinks
         }
     }
-}
-dict for {name pins} $wiring {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [connections $net] ne $pins} {
-        dict set touched $name $net
+    puts "eco: $slow_sinks clock sinks buffered"
+
+    # Repair slew, capacitance and fanout
+    repair_design
+    puts "eco: design repaired after [elapsed] s"
+
+    # Repair setup at the slow corner
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    puts "eco: setup repaired after [elapsed] s"
+
+    # Repair hold at both corners
+    repair_hold 0.03
+    puts "eco: hold repaired after [elapsed] s"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    set repair_time [expr {[elapsed] - $round_start}]
+
+    # Legalize the new and resized cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-set unrouted 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "eco: [dict size $touched] nets changed, $unrouted of them unrouted"
+    check_placement -verbose
 
-# Record the wires that the routing below must keep
-proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
+    # Unroute every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-    return "[$wire length] [$wire getLength]"
-}
-set kept {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    dict set kept [$net getName] [wire_signature $net]
-}
-
-# Route the changed nets
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-detailed_route -output_drc $eco/drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
-puts "eco: detailed route done after [elapsed] s"
-
-# Check that the untouched wires stayed as they were
-# Run e4's routing rewrote clock trunk nets that the stage never changed and cut clk_core at its
-# port pin, so a changed clock or port net stops the stage.
-set rewired 0
-set rewired_critical {}
-dict for {name signature} $kept {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [wire_signature $net] eq $signature} continue
-    incr rewired
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
-        lappend rewired_critical $name
+    dict for {name pins} $wiring {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [connections $net] ne $pins} {
+            dict set touched $name $net
+        }
     }
-}
-puts "eco: $rewired of [dict size $kept] untouched nets were routed again"
-if {[llength $rewired_critical]} {
-    stage_error "routing changed [llength $rewired_critical] untouched clock or port nets: [lrange $rewired_critical 0 19]"
+    set unrouted 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "eco: [dict size $touched] nets changed, $unrouted of them unrouted"
+
+    # Route the block
+    set route_start [elapsed]
+    global_route -end_incremental -congestion_report_file $eco/congestion_$round.rpt
+    detailed_route -output_drc $eco/drc_$round.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+    set route_time [expr {[elapsed] - $route_start}]
+    puts "eco: detailed route done after [elapsed] s"
+    write_db $eco/round_${round}_routed.odb
+
+    # Repair antennas on the detailed routes
+    # Each pass puts diodes on the nets that still break the ratio and routes the block again.
+    set antenna_start [elapsed]
+    set antenna_counts {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set antennas [check_antennas]
+        lappend antenna_counts $antennas
+        puts "eco: $antennas antenna nets before repair pass $pass"
+        if {$antennas == 0} break
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
+        check_placement
+        detailed_route -output_drc $eco/drc_$round.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+    }
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $eco/antenna_$round.rpt]
+    set antenna_time [expr {[elapsed] - $antenna_start}]
+    puts "eco: $violations routing violations, $antennas antenna nets after [elapsed] s"
+    write_db $eco/round_$round.odb
+
+    # Extract, check and time the round
+    set figures($round) [extract_round $round]
+    dict set figures($round) markers $violations
+    dict set figures($round) antenna_nets $antennas
+    dict set figures($round) antenna_passes $antenna_counts
+    dict set figures($round) nets_changed [dict size $touched]
+    dict set figures($round) repair_time $repair_time
+    dict set figures($round) route_time $route_time
+    dict set figures($round) antenna_time $antenna_time
+    report_round $round $figures($round)
+
+    # Keep the round only if it gains
+    set wns [dict get $figures($round) setup_slow]
+    set best_wns [dict get $figures($best) setup_slow]
+    set hold [expr {min([dict get $figures($round) hold_slow], [dict get $figures($round) hold_fast])}]
+    set best_hold [expr {min([dict get $figures($best) hold_slow], [dict get $figures($best) hold_fast])}]
+    if {$violations > 0 || $wns < $best_wns
+            || [dict get $figures($round) tns_slow] < [dict get $figures($best) tns_slow]
+            || $hold < min(0.0, $best_hold)} {
+        puts "eco: round $round not kept"
+        break
+    }
+    set best $round
+    if {$round >= 2 && $wns - $best_wns < 0.1} break
 }
 
-# Repair antennas on the detailed routes
-# Each round puts diodes on the nets that still break the ratio and routes them in detail again.
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas]
-    puts "eco: $antennas antenna nets before repair round $round"
-    if {$antennas == 0} break
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
-    check_placement
-    detailed_route -output_drc $eco/drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
-}
-
-# Count what is left
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $eco/antenna.rpt]
+# Write the best round's database
+file copy -force $eco/round_$best.odb $eco/ulsync.odb
 set file [open $eco/violations.txt w]
-puts $file "routing violations $violations"
-puts $file "antenna violations $antennas"
+puts $file "best round $best"
+puts $file "routing violations [expr {$best ? [dict get $figures($best) markers] : {not counted}}]"
+puts $file "antenna violations [dict get $figures($best) antenna_nets]"
 close $file
-puts "eco: $violations routing violations, $antennas antenna violations"
-
-write_db $eco/ulsync.odb
-puts "eco: wrote $eco/ulsync.odb after [elapsed] s"
+puts "eco: wrote $eco/ulsync.odb from round $best after [elapsed] s"
