@@ -167,3 +167,27 @@ Not checked
 
 The repair stage was not run on r9's database in this pass. Trial A1's timing
 was not measured, since its extraction failed.
+
+Opens after routing a routed database (trials A2 and E6)
+--------------------------------------------------------
+
+The repair stage now works in rounds and checks each round's extraction for
+opens: every net's extracted pins must equal its pins in the database and share
+one resistor graph (``flow/extract.tcl``). The check passes r7's routes (94,085
+nets) and fails on a copy with ``clk_core``'s Metal3 segment from the port to
+its via stack removed, and on a copy with one sink's Via1 removed. On trial A1's
+database it finds 39 open nets: ``clk_core`` and 38 clock trunk and feed nets
+whose resistor graph is in parts, all of them nets with the tree's non-default
+rule. Trial E6 (the rebuilt stage on r7's routes, four threads) repaired to
+-1.48 ns on mixed estimates, routed round 1 to 0 markers and 0 antenna nets, and
+then stopped on 36 such opens, so it wrote no database. ``repair_antennas``
+warned there that it had taken the non-default rule off ``clock_feed_0_0_0_net``
+(GRT-0273).
+
+Trial A2 repeated A1 with ``clk_core``'s non-default rule removed and its wire
+destroyed first. The router then left ``clk_core`` unrouted
+(``design_is_routed`` false), so the rule alone is not shown to be the cause.
+Its extraction read WNS -0.41 ns and hold -0.20 ns on the nominal SPEF, with
+the clock port unrouted, so those figures mean nothing for the block. The next
+step is to route once with the tree's nets on the default rule, and to find
+whether the opens come from the main reroute or from the antenna passes.

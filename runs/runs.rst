@@ -832,6 +832,24 @@ global route. Hold is at the fast corner.
      -
      - 0
      - 89 to 5 antenna nets in 1,860 s; every net rewired; clk_core's wire left off its port pin, extraction stopped (STA-1670)
+   * - E6
+     - 066fa75
+     - repair stage in rounds on r7's routes (trial, four threads)
+     - -1.48
+     - -12.01
+     - +0.03
+     -
+     - 0
+     - figures before routing, on mixed estimates; round 1 routed to 0 markers and 0 antenna nets, then 36 open clock nets and clk_core cut; no database
+   * - A2
+     - 066fa75
+     - A1 with clk_core's non-default rule removed and its wire destroyed (trial, six threads)
+     -
+     -
+     -
+     -
+     -
+     - clk_core left unrouted
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -841,4 +859,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trial A1).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6).
