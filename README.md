@@ -110,9 +110,10 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   r7's routes (trial E5) all 93,345 nets that the stage had not changed, and on
   run r9's routes after an antenna repair (trial A1) all 91,607. Run f4 and
   trial A1 then left `clk_core`'s wire off its port pin, so the extraction
-  stopped (STA-1670). `design_is_routed` does not see this. The stage needs a
-  check that every net's wire reaches each of its pins before it can go into
-  the chain, and with it the antenna repair.
+  stopped (STA-1670). `design_is_routed` does not see this. The stage now runs
+  in rounds and checks each round's extraction for opens; on trial A1's
+  database the check finds 39, `clk_core` and 38 clock trunk and feed nets with
+  the tree's non-default rule, and trial E6 stopped on 36 of them.
 - 89 nets break the antenna ratio on the detailed routes (run f7, up to 339 on
   Metal3), though the repair on the global routes left none. One repair round
   on the detailed routes leaves 5 (trial A1), but see the item above.
