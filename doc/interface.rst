@@ -788,36 +788,850 @@ before any write of that cycle.
 Integration notes
 -----------------
 
-The port delays in the table of ports are counted from the mean clock arrival at
-this block's registers, not from the clock at the port. The FFT and the
-demodulator are balanced to this block's core insertion delay (at most 2.7 ns at
-the slow corner), so their registers are clocked together with this block's, and
-a delay they measure from their own registers is a delay from that mean arrival.
-The constraints take the port delays against the ideal clock before the tree is
-built and against the mean arrival at every corner after it (``at_mean_arrival``).
-The fabric's registers are taken to be clocked at the mean arrival of ``clk_fab``
-at the bridge in the same way.
+The hand-off views and every figure in this section come from run f7, a ``make
+signoff`` from a clean checkout of flow commit 1c965da with RTL 066fa75. That run
+does not sign the block off. Its open items are listed at the end of the section.
 
-``clk_core`` comes from the baseband divider and enters at the southwest corner as
-the divided clock itself. ``rst_fab_n`` must be the fabric's HRESETn, released
-synchronously with ``clk_fab``. ``rst_core_n`` may be asserted and released at any
-time. The block's supply pins are TopMetal1 straps, and TopMetal2 is left free for
-the chip.
+Clocks
+~~~~~~
+
+``clk_core`` comes from the baseband divider and enters as the divided clock
+itself on the west edge, 58.38 µm north of the southwest corner, on Metal3. It
+drives one ``sg13g2_buf_16`` at the root of the clock trunk, and its pin
+capacitance is 18.5 fF in the slow model of run f7. ``clk_fab`` enters on the
+north edge, 801.12 µm east of the northwest corner, on Metal2, with a pin
+capacitance of 41.4 fF.
+
+The table gives the core clock of run f7 on its extracted routes, with sign-off's
+wire scale at each corner and without the OCV derate (``make clock-report``). The
+insertion delay is the latest arrival after the ``clk_core`` pin at any of the
+11,204 sinks, which are the flip-flop and SRAM clock pins, and the skew is the
+spread from the earliest to the latest sink. The mean arrivals are those that
+sign-off reports and that the port budgets count from, and the port register
+spread is the largest distance of a port register's clock from that mean. Every
+figure was taken with an ``sg13g2_buf_4`` driving the clock pin, as the
+constraints assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 13 10 15 17 20
+
+   * - Corner
+     - Insertion delay (ns)
+     - Earliest sink (ns)
+     - Skew (ns)
+     - Mean arrival, ``clk_core`` (ns)
+     - Port register spread, ``clk_core`` (ns)
+     - Mean arrival, ``clk_fab`` (ns)
+   * - Slow
+     - 2.441
+     - 2.014
+     - 0.427
+     - 2.250
+     - 0.136
+     - 0.561
+   * - Typical
+     - 1.590
+     - 1.319
+     - 0.271
+     - 1.469
+     - 0.078
+     - 0.355
+   * - Fast
+     - 1.114
+     - 0.934
+     - 0.180
+     - 1.028
+     - 0.072
+     - 0.241
+
+Insertion delay and skew are within the specification's 2.7 ns and 0.6 ns at
+every corner. The latest sink at the slow corner is ``fit.angle_unit.x[15]``,
+whose leaf net also gives the clock slew miss listed at the end of this section.
+
+The FFT and the demodulator must be balanced so that their registers at these
+ports see ``clk_core`` at this block's mean arrival, which in run f7 is 2.250 ns
+after the ``clk_core`` pin at the slow corner, 1.469 ns at typical and 1.028 ns at
+fast. A neighbour whose registers are clocked earlier or later than that loses
+the difference from its setup budget or from its hold margin. The fabric's
+registers are taken to be clocked at the mean arrival of ``clk_fab`` at the bridge
+in the same way, 0.561 ns after the ``clk_fab`` pin at the slow corner, and the
+bridge's port registers lie within 9 ps of it. The clock report does not cover
+``clk_fab``. Its tree in the Liberty model of run f7 reaches the registers 0.459
+to 0.496 ns after the pin at the slow corner, without the pin's driving cell.
+
+Port timing
+~~~~~~~~~~~
+
+The port delays in the table of ports are counted from the mean clock arrival at
+this block's registers, not from the clock at the port. Because the FFT and the
+demodulator are balanced to that arrival, a delay that they measure from their
+own registers is a delay from the mean arrival. The constraints take the port
+delays against the ideal clock before the tree is built and against the mean
+arrival at every corner after it (``at_mean_arrival``).
 
 The hand-off views (``make views``) give an SDC of each mode at each corner, in
-which the port delays above are resolved to numbers against that corner's
-measured arrival, and a Liberty model of the ``func`` mode at each corner. There
-is no model of the ``shift`` mode. The models come from OpenROAD's
-``write_timing_model``, which leaves out the 5% OCV derate. Their setup and hold
-are therefore optimistic by 5% of the data and clock paths behind them, up to
-0.26 ns for setup and 0.20 ns for hold at the slow corner on run f5's database,
-and you must add that margin where you time the block by its model. Their
-clock-to-output is one nominal figure, 15 to 49 ps later than the block's own
-nominal arrival on the same database, so your own cell derate must apply to
-those arcs.
+which the port delays are resolved to numbers against that corner's measured
+arrival. A maximum input delay is the external delay plus the late mean arrival,
+which is the mean with the 5% late derate, and a maximum output delay is the
+external delay less the late mean arrival. Every minimum delay takes the external
+path as zero, so a minimum input delay is the early mean arrival and a minimum
+output delay is its negative. Both modes drive every input with an
+``sg13g2_buf_4`` and load every output with 10 fF. The resolved delays of run f7
+are as follows, in ns.
 
-On run f5 the core clock reaches the registers 2.102 to 2.872 ns after the
-``clk_core`` port at the slow corner in the model's clock tree, and the own clock
-report reads an insertion delay of 2.822 ns with 0.627 ns of skew at the slow
-corner, 1.964 and 0.506 ns at typical and 1.465 and 0.429 ns at fast. These miss
-the 2.7 ns and 0.6 ns limits at the slow corner and are not signed off.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Ports
+     - Delay
+     - External
+     - Slow
+     - Typical
+     - Fast
+   * - ``tone_valid``, ``tone_data``, ``tone_tag``
+     - input, max
+     - 3.0
+     - 5.3630
+     - 4.5422
+     - 4.0793
+   * - ``tone_ready``
+     - output, max
+     - 3.0
+     - 0.6370
+     - 1.4578
+     - 1.9207
+   * - ``res_ready``
+     - input, max
+     - 3.4
+     - 5.7630
+     - 4.9422
+     - 4.4793
+   * - ``res_valid``, ``res_data``
+     - output, max
+     - 3.4
+     - 1.0370
+     - 1.8578
+     - 2.3207
+   * - Fabric inputs and ``rst_fab_n``
+     - input, max
+     - 5.0
+     - 5.5894
+     - 5.3725
+     - 5.2534
+   * - Fabric outputs
+     - output, max
+     - 5.0
+     - 4.4106
+     - 4.6275
+     - 4.7466
+   * - ``rst_core_n``
+     - input, max
+     - 0
+     - 2.3630
+     - 1.5422
+     - 1.0793
+   * - ``scan_in`` in ``func``
+     - input, max
+     - 3.0
+     - 5.3630
+     - 4.5422
+     - 4.0793
+   * - ``scan_out`` in ``func``
+     - output, max
+     - 3.0
+     - 0.6370
+     - 1.4578
+     - 1.9207
+   * - ``scan_in`` and ``scan_en`` in ``shift``
+     - input, max
+     - 8.0
+     - 10.3630
+     - 9.5422
+     - 9.0793
+   * - ``scan_out`` in ``shift``
+     - output, max
+     - 8.0
+     - 5.6370
+     - 6.4578
+     - 6.9207
+   * - Every ``clk_core`` input
+     - input, min
+     - 0
+     - 2.1380
+     - 1.3954
+     - 0.9766
+   * - Every ``clk_fab`` input
+     - input, min
+     - 0
+     - 0.5333
+     - 0.3370
+     - 0.2293
+
+In the ``shift`` mode the other ports keep their ``func`` delays against the 40 ns
+period, and the reset ports are held inactive. ``rst_core_n`` is bounded by a
+maximum delay of 7.518 ns without clock latency and has no hold check, since it
+reaches only the reset synchronizer. The 8.0 ns on the scan ports is the tester's
+skew allowance, a fifth of the shift period.
+
+In run f7 every port meets its budget. The table gives the worst slack of the
+paths that start or end at each group, taken from the sign-off run's worst path
+to each endpoint, in the ``func`` mode unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+   * - ``tone_valid``, ``tone_data``, ``tone_tag``
+     - 2.505
+     - 0.059
+   * - ``tone_ready``
+     - 3.513
+     - 0.202
+   * - ``res_ready``
+     - 0.215
+     - 0.166
+   * - ``res_valid``, ``res_data``
+     - 2.454
+     - 0.274
+   * - Fabric inputs
+     - 2.777
+     - 0.122
+   * - ``rst_fab_n``, recovery and removal
+     - 3.035
+     - 0.112
+   * - Fabric outputs
+     - 3.894
+     - 0.141
+   * - ``rst_core_n``, recovery
+     - 4.597
+     - not checked
+   * - ``scan_in`` in ``func``
+     - 0.973
+     - 0.186
+   * - ``scan_out`` in ``func``
+     - 2.220
+     - 0.340
+   * - ``scan_in`` in ``shift``
+     - 28.691
+     - 0.186
+   * - ``scan_out`` in ``shift``
+     - 29.702
+     - 0.340
+
+Pins
+~~~~
+
+Every signal pin is a 0.20 by 0.72 µm rectangle on the die edge, on Metal3 on the
+west and east edges and on Metal2 on the north and south edges. The die is
+2,736.72 by 1,368.36 µm. The pin placer set the pins within their edge regions
+after global placement, following the placed logic, so the bits of most buses are
+not in index order. Your abutting neighbour must take every position from the LEF
+of the hand-off views. The table gives pin centres of run f7 in µm, counted
+northward from the southwest corner on the west and east edges and eastward from
+the west edge on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 30 10
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (µm)
+     - Pins
+   * - West
+     - ``clk_core``
+     - Metal3
+     - 58.38
+     - 1
+   * - West
+     - ``rst_core_n``
+     - Metal3
+     - 59.22
+     - 1
+   * - West
+     - ``tone_data[47:24]`` (antenna 1)
+     - Metal3
+     - 150.78 to 170.10
+     - 24
+   * - West
+     - ``tone_ready``, ``tone_valid``
+     - Metal3
+     - 1,000.02 and 1,000.86
+     - 2
+   * - West
+     - ``tone_tag``
+     - Metal3
+     - 1,066.38 to 1,209.18
+     - 12
+   * - West
+     - ``tone_data[23:0]`` (antenna 0)
+     - Metal3
+     - 1,140.30 to 1,217.58
+     - 24
+   * - East
+     - ``res_data``
+     - Metal3
+     - 486.78 to 759.78
+     - 64
+   * - East
+     - ``res_ready``, ``res_valid``
+     - Metal3
+     - 702.66 and 703.50
+     - 2
+   * - North
+     - ``fab_hwdata``
+     - Metal2
+     - 388.32 to 794.40
+     - 32
+   * - North
+     - ``fab_hrdata``
+     - Metal2
+     - 509.28 to 707.04
+     - 32
+   * - North
+     - ``fab_haddr``
+     - Metal2
+     - 564.00 to 699.36
+     - 12
+   * - North
+     - ``fab_hwrite``, ``rst_fab_n``, ``fab_hready``, ``fab_hsel``,
+       ``fab_htrans[1]``, ``fab_hreadyout``, ``fab_hresp``, ``fab_hsize``,
+       ``fab_irq``
+     - Metal2
+     - 633.12 to 700.32
+     - 11
+   * - North
+     - ``clk_fab``
+     - Metal2
+     - 801.12
+     - 1
+   * - North
+     - ``fab_htrans[0]``
+     - Metal2
+     - 1,231.20
+     - 1
+   * - South
+     - ``scan_en``, then ``scan_in[0]`` to ``scan_in[7]`` in index order
+     - Metal2
+     - 60.00, then 60.96 to 67.68
+     - 9
+   * - South
+     - ``scan_out[0]`` to ``scan_out[7]`` in index order
+     - Metal2
+     - 444.00 to 450.72
+     - 8
+   * - South
+     - ``scan_mode``
+     - Metal2
+     - 636.00
+     - 1
+
+The block does not read ``fab_htrans[0]``, because it serves SEQ like NONSEQ.
+``res_data[53]``, the top bit of LEVEL_N, is driven by a tie cell and is always
+0, because the level exponent never exceeds 24. It has no timing arc in the
+Liberty models. Every other output is driven by its own ``sg13g2_buf_1``.
+
+Power
+~~~~~
+
+The block has one supply pair. VDD and VSS are each 36 vertical straps on
+TopMetal1, 4.0 µm wide, running the full die height from 0 to 1,368.36 µm at a
+pitch of 75.24 µm. The VSS straps have their west edges at x = 28.08 + 75.24·k µm
+and the VDD straps at x = 65.70 + 75.24·k µm, for k = 0 to 35. The SRAMs' array
+and periphery supplies join VDD inside the block. Nothing of the block is drawn on
+TopVia2 or TopMetal2, which are left to the chip's power distribution.
+
+Your TopMetal2 straps must cross the block and land with TopVia2 on every one of
+the 72 straps, anywhere along their length. The block's drop was measured with
+each strap held at the supply over its whole length, so the drop along TopMetal1
+between your TopMetal2 crossings, and the drop in your own grid, belong to the
+chip's share of the budget.
+
+The specification allows a static drop of 3% per rail, 36 mV at 1.20 V, shared
+between the block and the chip because their drops add. The static analysis of
+run f7 ran at the typical corner with the power of the workload bench run,
+64.36 mW in all and 4.18 mW of it in the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - Rail
+     - Worst drop
+     - Share of 1.20 V
+     - Left to the chip grid
+   * - VDD
+     - 1.05 mV
+     - 0.088%
+     - 34.95 mV, 2.912%
+   * - VSS
+     - 1.01 mV
+     - 0.084%
+     - 34.99 mV, 2.916%
+
+The activity comes from a bench run without cell delays, so glitch power is left
+out. The SRAMs are the kit's abstracts in this analysis, and the drop inside them
+is not included.
+
+Routing blockages and free layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF of the hand-off views obstructs Metal1 to TopMetal1 over the whole die.
+Inside the block, signals are routed on Metal2 to TopMetal1, and clock nets that
+feed other clock buffers on Metal4 to TopMetal1. Run f7 carries 35,893 µm of
+signal and clock wire on TopMetal1 between the supply straps, so TopMetal1 is not
+free over the block either. TopMetal2 is the only layer that you may use over the
+block, and TopVia2 may land only on the VDD and VSS straps. Your wires reach the
+signal pins at the die edge on the pin's own layer. The LEF carries no antenna
+figures for the pins, so your antenna check cannot count this block's gates on
+your wires.
+
+Resets
+~~~~~~
+
+The two resets are independent, and they may be asserted and released in any
+order, at power-up as at any other time. ``rst_fab_n`` must be the fabric's
+HRESETn, released synchronously with ``clk_fab``. ``rst_core_n`` may be asserted
+and released at any time, but ``clk_core`` must run while it is low, because the
+SRAM enables clear at the first rising edge of ``clk_core`` after the reset
+asserts. The result tables, the reference store
+and the LTF buffers are undefined after power-up and neither reset clears them,
+so firmware must write the reference store after power-up and the allocation
+after every core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - What it resets, and what the ports show
+     - What goes on unaffected
+   * - ``rst_core_n``
+     - Every core register, so both banks are freed, the allocation and status
+       are cleared and the FIFO is emptied. ``tone_ready`` and ``res_valid`` are
+       0, and the bridge answers every access with a two-cycle ERROR while it sees
+       the core in reset.
+     - The fabric bridge and the contents of the SRAMs and result tables.
+   * - ``rst_fab_n``
+     - The bridge's state machines, request, synchronizers and output registers.
+       ``fab_hreadyout`` is 1, ``fab_hresp`` is OKAY, ``fab_irq`` is 0 and no
+       transfer is taken.
+     - Every core function, the tone and result ports included. An access that
+       the core domain has taken completes with its held values or not at all,
+       never with a torn word.
+
+After a core reset the ingress waits for tone -244 of symbol 0, and after either
+reset the bridge holds new accesses for a guard time. The cycle counts of both
+releases and of the guard are in *ULSYNC specification*, section Resets. In run f7
+the bench runs ``core_reset`` and ``fab_reset`` pass on the RTL and on the
+synthesized and final netlists, the four-state simulation finds no control output
+unknown in or after reset, and the sign-off run meets ``rst_fab_n``'s recovery and
+removal and ``rst_core_n``'s bound, as the port timing tables show. In the
+``shift`` mode the tester holds both resets high, and ``scan_mode`` bypasses the
+core reset synchronizer.
+
+Scan
+~~~~
+
+All 11,306 flip-flops of run f7 are scan flip-flops on eight chains. The chains
+were stitched in placement order after global placement and are balanced to
+within one register. No chain ends on a synchronizer first stage, and each
+``scan_out`` port is driven by the last register of its chain through the port's
+output buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 16 42
+
+   * - Chain
+     - Ports
+     - Registers
+     - Clock domains from ``scan_in``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,414
+     - 111 on ``clk_fab``, the lockup latch, then 1,303 on ``clk_core``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,414
+     - ``clk_core``
+   * - 2 to 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,413 each
+     - ``clk_core``
+
+The lockup latch (``scan_lockup_0``, an ``sg13g2_dllrq_1``) stands in chain 0
+between the last fabric register (``bridge.fabric_guard_count[3]``) and the first
+core register (``ingress.offset_data[27]``). It is open while ``clk_fab`` is low
+and its reset is tied inactive, so it holds the fabric register's bit through the
+next rising edge and adds no shift cycle.
+
+To shift, you set ``scan_mode`` and ``scan_en`` to 1, hold both resets high and
+pulse ``clk_core`` and ``clk_fab`` together, in phase, at 25 MHz. Every clock gate
+is then open and every SRAM enable is held low. A load or an unload takes 1,414
+shift cycles. In run f7 sign-off meets shift setup by 17.70 ns at the slow corner,
+on the path from the lockup latch into chain 0's core part, and shift hold by
+0.029 ns at the fast corner. The latch's own input meets hold by 0.116 ns at the
+fast corner.
+
+The shift simulation of run f7 ran the final netlist in Icarus, with cell outputs
+delayed by 0.1 ns and without specify blocks. It shifted 1,926 cycles on both
+clocks, and every ``scan_out`` matched its ``scan_in`` delayed by the chain's
+length over 512 checked bits.
+
+Sign-off times the two clock pins as in phase, with the 0.05 ns hold
+uncertainty, so you must deliver them to the block with no skew beyond that. No
+larger skew between the pins was analyzed. The capture cycle, the change of
+``scan_en`` between shift and capture, test patterns and fault coverage were not
+analyzed or measured.
+
+SRAM test pins
+~~~~~~~~~~~~~~
+
+The eight LTF buffers (RM_IHPSG13_1P_256x48_c2_bm_bist) and the reference store
+(RM_IHPSG13_1P_256x32_c2_bm_bist) have their test pins tied off by tie cells
+inside the block's wrappers, and none of them reaches a port. The BIST inputs are
+inactive, so the functional port is always in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - SRAM pins
+     - Tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+   * - ``A_BM``
+     - all ones, so every bit of a word is written
+   * - ``A_DLY``
+     - 1
+   * - ``A_MEN``
+     - the functional enable, forced to 0 while ``scan_mode`` is 1
+
+The block has no memory BIST, and scan does not reach the arrays. You can test the
+reference store through REF[m] from the fabric port. The LTF buffers can be
+reached only through tone traffic and the results that it gives.
+
+Timing models
+~~~~~~~~~~~~~
+
+The hand-off views contain a Liberty model of the ``func`` mode at each corner,
+and there is no model of the ``shift`` mode. The models come from OpenROAD's
+``write_timing_model``, which leaves out the 5% OCV derate, and they are written
+without the ports' driving cells, because the instantiating level drives the ports
+itself. ``make check-views`` compares each model with the block's own timing at
+its corner, at the SDC's load of 10 fF, with and without the derate.
+
+At every corner of run f7 the models' setup, hold and clock-tree figures equal
+the block's own nominal timing to within 0.1 ps, and their clock-to-output reads
+later than the block's own nominal arrival. The first table gives that difference
+in ps, the largest of each port group in the comparison's report. Each
+model's clock-to-output is one nominal figure, so your own cell derate must apply
+to those arcs. The clock-tree arcs of ``clk_core`` lie 53 ps below the clock
+report at the slow corner, 31 ps at typical and 19 ps at fast, because they
+leave out the driving cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Outputs
+     - Slow
+     - Typical
+     - Fast
+   * - ``tone_ready``
+     - 37.6 to 37.7
+     - 24.6
+     - 16.3
+   * - ``res_valid``, ``res_data``
+     - 40.4 to 46.9
+     - 26.4 to 29.9
+     - 17.3 to 19.3
+   * - Fabric outputs
+     - 29.8 to 39.6
+     - 20.3 to 25.9
+     - 13.8 to 17.1
+   * - ``scan_out``
+     - 42.1
+     - 27.2
+     - 17.7
+
+Against the block's derated timing the models are optimistic. The second table
+gives, for each group of ports and each corner of run f7, the model's worst figure
+and the largest difference of the group, which is the model's figure less the
+block's own derated figure, in ns. The block's own derated figure is therefore the
+model's figure less this difference, and you must allow for it where you time the
+block by its model. At the slow corner that is up to 0.259 ns of setup
+(``res_ready``) and up to 0.165 ns of hold (``scan_in``), and at the fast corner up
+to 0.107 ns of setup and 0.073 ns of hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 10 10 10 10 10
+
+   * - Ports
+     - Figure
+     - Slow, model
+     - Slow, less own
+     - Typical, model
+     - Typical, less own
+     - Fast, model
+     - Fast, less own
+   * - ``tone_valid``, ``tone_data``, ``tone_tag``
+     - Setup
+     - -0.7079
+     - -0.1526
+     - -0.5499
+     - -0.0978
+     - -0.4454
+     - -0.0679
+   * - ``tone_valid``, ``tone_data``, ``tone_tag``
+     - Hold
+     - 1.6506
+     - -0.1526
+     - 1.1035
+     - -0.0978
+     - 0.8020
+     - -0.0679
+   * - ``tone_ready``
+     - Clock-to-output, late
+     - 2.9823
+     - -0.1118
+     - 1.9026
+     - -0.0715
+     - 1.3044
+     - -0.0492
+   * - ``tone_ready``
+     - Clock-to-output, early
+     - 2.9356
+     - +0.1849
+     - 1.8714
+     - +0.1185
+     - 1.2891
+     - +0.0807
+   * - ``res_ready``
+     - Setup
+     - 1.0809
+     - -0.2591
+     - 0.5252
+     - -0.1617
+     - 0.2310
+     - -0.1073
+   * - ``res_ready``
+     - Hold
+     - 1.3346
+     - -0.1443
+     - 0.9230
+     - -0.0933
+     - 0.6837
+     - -0.0650
+   * - ``res_valid``, ``res_data``
+     - Clock-to-output, late
+     - 3.6128
+     - -0.1383
+     - 2.2828
+     - -0.0866
+     - 1.5369
+     - -0.0587
+   * - ``res_valid``, ``res_data``
+     - Clock-to-output, early
+     - 3.0597
+     - +0.2194
+     - 1.9676
+     - +0.1397
+     - 1.3668
+     - +0.0938
+   * - Fabric inputs
+     - Setup
+     - 1.3057
+     - -0.0944
+     - 0.7781
+     - -0.0588
+     - 0.4870
+     - -0.0388
+   * - Fabric inputs
+     - Hold
+     - -0.0032
+     - -0.0629
+     - 0.0117
+     - -0.0393
+     - 0.0169
+     - -0.0264
+   * - ``rst_fab_n``
+     - Setup
+     - 1.0500
+     - -0.0816
+     - 0.6197
+     - -0.0511
+     - 0.3693
+     - -0.0334
+   * - ``rst_fab_n``
+     - Hold
+     - -0.0240
+     - -0.0356
+     - 0.0137
+     - -0.0229
+     - 0.0304
+     - -0.0157
+   * - Fabric outputs
+     - Clock-to-output, late
+     - 1.2670
+     - -0.0458
+     - 0.7958
+     - -0.0266
+     - 0.5355
+     - -0.0164
+   * - Fabric outputs
+     - Clock-to-output, early
+     - 0.9939
+     - +0.1001
+     - 0.6278
+     - +0.0638
+     - 0.4267
+     - +0.0426
+   * - ``rst_core_n``
+     - Setup
+     - -1.5710
+     - -0.1164
+     - -1.0667
+     - -0.0760
+     - -0.7832
+     - -0.0535
+   * - ``scan_in``
+     - Setup
+     - 0.6523
+     - -0.1652
+     - 0.3638
+     - -0.1048
+     - 0.2083
+     - -0.0728
+   * - ``scan_in``
+     - Hold
+     - 1.3497
+     - -0.1652
+     - 0.9167
+     - -0.1048
+     - 0.6657
+     - -0.0728
+   * - ``scan_out``
+     - Clock-to-output, late
+     - 4.2121
+     - -0.1735
+     - 2.6206
+     - -0.1063
+     - 1.7171
+     - -0.0693
+   * - ``scan_out``
+     - Clock-to-output, early
+     - 3.4119
+     - +0.2442
+     - 2.1340
+     - +0.1534
+     - 1.4344
+     - +0.1008
+   * - ``clk_core``
+     - Clock tree, latest
+     - 2.3879
+     - -0.1194
+     - 1.5588
+     - -0.0779
+     - 1.0954
+     - -0.0548
+   * - ``clk_core``
+     - Clock tree, earliest
+     - 1.9607
+     - +0.0987
+     - 1.2875
+     - +0.0658
+     - 0.9153
+     - +0.0465
+   * - ``clk_fab``
+     - Clock tree, latest
+     - 0.4960
+     - -0.0248
+     - 0.3250
+     - -0.0162
+     - 0.2249
+     - -0.0112
+   * - ``clk_fab``
+     - Clock tree, earliest
+     - 0.4585
+     - +0.0241
+     - 0.2962
+     - +0.0158
+     - 0.2073
+     - +0.0108
+
+The model also keeps a hold check of ``scan_in[0]`` against ``clk_fab``, whose
+path the ``func`` constraints bound for setup and exempt from hold as a crossing.
+
+Open sign-off items
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ends run f7 with ``SIGNOFF FAIL`` and 25 checks passing.
+Its electrical check failed only on a listed open item that had no miss left, and
+that entry has been removed. The following items remain open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Item
+     - Figure
+     - What it means for you
+   * - Setup (``ulsync:slack``)
+     - Run f7 misses setup in ``func`` at the slow corner by 0.707 ns on 23 of
+       23,227 endpoints, 4.206 ns in all, from ``fit.angle_unit.exponent[0]`` to
+       ``fit.angle_unit.x[15]``. Setup is met by 1.681 ns at typical and by
+       2.487 ns at fast, and hold is met in both modes at every corner by
+       0.029 ns or more.
+     - The block does not yet run at 133 MHz at the slow corner. No port path
+       fails.
+   * - Antennas (``ulsync:antenna``)
+     - In run f7, 89 nets break the antenna ratio after detailed routing, up to
+       339.00 against 200 on Metal3 at
+       ``buffers.bank[1].symbol[1].data_pin[1][20]``.
+     - The GDS carries these violations.
+   * - Clock slew (``ulsync:clocks``)
+     - In run f7, six register clock pins exceed 150 ps of slew at the typical
+       corner in both modes, up to 241.14 ps at ``fit.angle_unit.x[15]`` on a
+       leaf net of 266 fF.
+     - Inside the block only.
+   * - Wire capacitance (``wire_cap``)
+     - The fitted estimate of TopMetal1 is 4.76 pF against 4.33 pF extracted in
+       run f7, 10.1% high against a limit of 10%. Metal2 to Metal5 lie within 6%.
+     - The flow's estimates only, since sign-off uses the extraction.
+   * - Slack correlation (``slack_correlation``)
+     - In run f7, global-route slack differs from sign-off by 658 ps at worst
+       and 440 ps at the 95th percentile, against 200 ps.
+     - The flow's estimates only.
+   * - Stage margins (``stage_margins``)
+     - The 95th-percentile slack loss to sign-off in run f7 is 449 ps at
+       placement against a margin of 0.25 ns, 329 ps after the clock tree
+       against 0.15 ns and 176 ps at global route against 0 ns.
+     - The flow's estimates only.
+   * - Second fit pass (``pass2_gain``)
+     - Not a figure of run f7. In the reference model's channel study, pass 2
+       is better than pass 1 in 0 of 33 timing cells and worse in 6, and better
+       in 2 of 33 CFO cells.
+     - The results follow the specification bit for bit, but the second pass
+       does not refine them measurably, as *ULSYNC specification*, section
+       Pass 2 against pass 1, explains.
+
+Run f7 did not measure the following:
+
+* the timing of the block together with the FFT, the demodulator and the fabric
+  at the chip level,
+* the static drop with the chip's TopMetal2 grid in place, the dynamic drop,
+  electromigration and the drop inside the SRAMs,
+* scan capture, test patterns and fault coverage, and any skew between the two
+  clock pins in the ``shift`` mode,
+* the kit's extra DRC rules and density, and DRC and LVS inside the SRAMs, which
+  are the kit's black boxes.
