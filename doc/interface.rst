@@ -179,13 +179,13 @@ counted as described under Integration notes.
      - 8
      - shift clocks
      - Scan chain inputs
-     - shift mode only
+     - input 3.0 ns (``func``), 8.0 ns (``shift``)
    * - ``scan_out``
      - out
      - 8
      - shift clocks
      - Scan chain outputs
-     - shift mode only
+     - output 3.0 ns (``func``), 8.0 ns (``shift``)
 
 Every fabric-domain port except the clock and reset starts with ``fab_``, and no
 other port does.
