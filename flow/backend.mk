@@ -37,22 +37,21 @@ $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 	$(call timed,route,$(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/route.log)
 
 # Rounds of repair, routing, extraction and connectivity check on the detailed routes
-# The stage is not yet in the chain to the final views.
 eco: $(BUILD_DIR)/eco/ulsync.odb
 
 $(STAMPS)/eco.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
 	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/spef_scale.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
-		$(PLATFORM_DIR)/rcx_patterns.rules,THREADS=$(BACKEND_THREADS))
+		$(PLATFORM_DIR)/rcx_patterns.rules,THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/eco/ulsync.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(@D)
-	$(call timed,eco,$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log)
+	$(call timed,eco,$(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log)
 
 # Fill, final database, DEF, netlist, GDS and extracted timing
 final: $(BUILD_DIR)/final/ulsync.gds
 
-$(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
-	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
+$(STAMPS)/final.sha256: FORCE | $(BUILD_DIR)/eco/ulsync.odb
+	$(call hash_inputs,flow/finish.tcl $(STAGE_INPUTS) $(BUILD_DIR)/eco/ulsync.odb \
 		$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 		$(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,THREADS=$(BACKEND_THREADS))
 

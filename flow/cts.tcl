@@ -672,7 +672,7 @@ estimate_parasitics -placement
 # Buffer removal is skipped, because its slew estimate ran for over twenty minutes on this netlist
 # without a single move. Buffering is skipped too, because it strung dozens of single-drive buffers
 # along the CORDIC's paths and then failed on them, while sizing alone reached the same slack.
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_buffer_removal -skip_buffering
 puts "cts: setup repaired after [elapsed] s"
 
 # Repair hold at both corners with the delay cells of the hold list

@@ -28,7 +28,10 @@ proc extract_round {round} {
     set start [clock seconds]
     if {[catch {exec env EXTRACT_DB=$eco/round_$round.odb EXTRACT_SPEF=$eco/round_$round.spef \
             openroad -no_splash -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr}]} {
-        stage_error "extraction or connectivity check of round $round failed"
+        if {$round == 0} {
+            stage_error "extraction or connectivity check of the routed database failed"
+        }
+        return {}
     }
     set file [open $eco/round_${round}_timing.txt]
     set figures [read $file]
@@ -68,6 +71,25 @@ proc buffer_sink {iterm name} {
     [$buffer findITerm X] connect $link
 }
 
+# Route the block in detail
+# The router keeps the wires of a routed database as its first routes, and where it kept a wire of
+# the trunk's double-width rule it wrote some of its segments as single points. Run r9 rerouted with
+# no change gave 39 such opens (clk_core off its port pin, 37 trunk and feeder nets, one signal), and
+# 5 with the rule taken off. With the wires of every net of the rule destroyed first, they are
+# routed again from their guides, as in the route stage (trial W1).
+proc route_block {round} {
+    global block eco
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: wires of $cleared nets of the trunk rule destroyed"
+    detailed_route -output_drc $eco/drc_$round.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+}
+
 # Sorted pins of a net
 proc connections {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -85,12 +107,12 @@ set sink_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 # Each round repairs on the last extraction, routes the whole block again and is extracted and
 # timed. The router rewrites every net of a routed database, untouched clock trunks included (trial
 # E5), so a round is judged only on its own extraction. A round that loses slow-corner setup WNS or
-# TNS, breaks hold or leaves router markers is not kept, and the rounds end there. A third round
-# runs only if the second gained 0.1 ns of WNS. The taps are not balanced again here, since the
+# TNS, breaks hold or leaves router markers is not kept, and the rounds end there. A second round
+# runs only if the first is kept and still misses setup or hold. The taps are not balanced again here, since the
 # rerouted trunks do not keep the balance (run f4: one trunk 0.6 ns earlier). With the balancing
 # and the clock delay step, the repairs of trial E5 reached -1.54 ns before routing, and -1.48 ns
 # without them (trial E6).
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     set previous [expr {$round - 1}]
     set round_start [elapsed]
     puts "eco: round $round from round $previous"
@@ -193,23 +215,24 @@ for {set round 1} {$round <= 3} {incr round} {
     # Route the block
     set route_start [elapsed]
     global_route -end_incremental -congestion_report_file $eco/congestion_$round.rpt
-    detailed_route -output_drc $eco/drc_$round.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+    route_block $round
     set route_time [expr {[elapsed] - $route_start}]
     puts "eco: detailed route done after [elapsed] s"
     write_db $eco/round_${round}_routed.odb
 
     # Repair antennas on the detailed routes
-    # Each pass puts diodes on the nets that still break the ratio and routes the block again.
+    # Each pass puts diodes on the nets that still break the ratio and routes the block again. One
+    # pass took run r9's routes from 89 nets to 5 (trial A1), and each costs a whole detailed route.
     set antenna_start [elapsed]
     set antenna_counts {}
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
         set antennas [check_antennas]
         lappend antenna_counts $antennas
         puts "eco: $antennas antenna nets before repair pass $pass"
         if {$antennas == 0} break
         repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
         check_placement
-        detailed_route -output_drc $eco/drc_$round.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+        route_block $round
     }
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas -report_file $eco/antenna_$round.rpt]
@@ -219,6 +242,10 @@ for {set round 1} {$round <= 3} {incr round} {
 
     # Extract, check and time the round
     set figures($round) [extract_round $round]
+    if {![dict exists $figures($round) setup_slow]} {
+        puts "eco: round $round not kept, since its extraction or connectivity check failed"
+        break
+    }
     dict set figures($round) markers $violations
     dict set figures($round) antenna_nets $antennas
     dict set figures($round) antenna_passes $antenna_counts
@@ -240,7 +267,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     set best $round
-    if {$round >= 2 && $wns - $best_wns < 0.1} break
+    if {$wns >= 0.0 && $hold >= 0.0} break
 }
 
 # Write the best round's database

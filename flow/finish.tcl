@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/session.tcl
 set build $::env(BUILD_DIR)
 set final $build/final
 
-read_db $build/route/ulsync.odb
+read_db $build/eco/ulsync.odb
 source $rc_script
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/flow.sdc

@@ -89,7 +89,7 @@ report_clock_latency -clocks clk_core
 # enables, which run from the scheduler to the gates at their box centres, at -3.3 ns after slew
 # repair, and sizing cannot split those wires (trial R2 on the tree of run c3: -3.30 ns to -0.89 ns
 # with 306 buffers).
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal
 puts "grt: setup repaired after [elapsed] s"
 
 # Repair hold at both corners with the delay cells of the hold list

@@ -29,10 +29,10 @@ detailed_placement
 # Size and buffer the worst setup paths, then legalize
 # A second round takes back what legalization moved off the repaired paths.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.25
+repair_timing -setup -setup_margin 0.45
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.25
+repair_timing -setup -setup_margin 0.45
 detailed_placement
 
 # Take out chains of rebuffering cells
@@ -68,7 +68,7 @@ puts "place: [llength $chained] rebuffering cells in chains of three or more"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.25 -skip_buffering
+    repair_timing -setup -setup_margin 0.45 -skip_buffering
     detailed_placement
     estimate_parasitics -placement
 }
