@@ -850,6 +850,42 @@ global route. Hold is at the fast corner.
      -
      -
      - clk_core left unrouted
+   * - W2
+     - 066fa75
+     - detailed route again on r9's routes, nothing changed (trial, five threads)
+     -
+     -
+     -
+     -
+     - 0
+     - 1,700 s; 90 antenna nets; 39 open nets, all of the trunk rule
+   * - W3
+     - 066fa75
+     - W2 with the trunk rule taken off its 55 nets (trial, five threads)
+     -
+     -
+     -
+     -
+     - 0
+     - 1,513 s; 89 antenna nets; 5 open nets
+   * - W1
+     - 066fa75
+     - W2 with the wires of the trunk rule's 55 nets destroyed (trial, six threads)
+     - -0.707
+     - -4.224
+     - +0.022
+     -
+     - 0
+     - 1,454 s; 89 antenna nets; 0 open nets; figures on its own extraction without the sign-off run
+   * - N1
+     - 066fa75
+     - global route again on g13 and antenna ratios of r9's 89 antenna nets (trial, two threads)
+     -
+     -
+     -
+     -
+     -
+     - median ratio 0.35 of the limit on the global routes; 22 break it, 34 reach half of it
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -859,4 +895,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (trials W1 to W3 and N1), ``correlation.rst`` (correlation of the estimates with sign-off on f7).
