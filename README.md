@@ -28,11 +28,14 @@ TopMetal1 at +10.1%. Global-route slack still differs from sign-off by up to
 `signoff/pending` with its figure. The flat block has one level, so flat timing
 across a hierarchy does not apply.
 
-The repair stage on the extracted routes (`make eco`), which should size the
-gates that drive the worst path's long wires and repair the antennas, is not
-yet in the chain. Routing a routed database again rewires every net, and in
-run f4 and in trial A1 (`runs/ninth_pass.rst`) it left `clk_core`'s wire off
-its port pin. Earlier passes are recorded in `runs/`: the seventh pass found
+Since run f7 the repair stage on the extracted routes (`make eco`) is in the
+chain, to size the gates that drive the worst path's long wires and to repair
+the antennas on the detailed routes. A second detailed route of a routed
+database had cut the nets of the clock trunk's double-width rule, because the
+router keeps their wide wires and writes some segments as single points. With
+those nets' wires destroyed before each route, the reroute of run r9 left no
+open net (trial W1, `runs/tenth_pass.rst`). No full pass has run with it yet.
+Earlier passes are recorded in `runs/`: the seventh pass found
 246 unclocked lane registers with `equiv`, and the eighth pass's detailed routing
 stalled over the LTF buffer array, where the global router had laid TopMetal1
 across the SRAMs at twice the density that its tracks allow
@@ -77,7 +80,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes. The stages run at pinned thread counts: four up to placement, eight for the tree, global route and final stage, and twelve for detailed routing |
-| `make eco` | Repair stage on the extracted detailed routes, into `build/eco` (not yet used by `make final`, see open items) |
+| `make eco` | Repair stage on the extracted detailed routes, into `build/eco`, which `make final` reads. Each round repairs slew, setup and hold on the last extraction, routes the block again with up to two antenna passes, and is extracted, checked for opens and timed in a session of its own; a round is kept only if it loses no setup and keeps hold, at most two rounds, at the route stage's twelve threads |
 | `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); 175 minutes from a clean checkout (run f7). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
@@ -103,29 +106,32 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   -4.206 ns), on the angle unit's path from `exponent[0]` to `x[15]`. Two
   `o21ai_1` cells on it drive 118 and 90 fF of routed wire in 1.41 and 1.21 ns,
   and the capture register sits at the end of a 266 fF clock leaf net. The
-  global-route repair left them unsized, and the repair stage that would size
-  them on the extracted routes is not in the chain.
-- The repair stage on the extracted routes (`make eco`) is not in the chain to
-  the final views. Any routing of a routed database rewires every net: on trial
-  r7's routes (trial E5) all 93,345 nets that the stage had not changed, and on
-  run r9's routes after an antenna repair (trial A1) all 91,607. Run f4 and
-  trial A1 then left `clk_core`'s wire off its port pin, so the extraction
-  stopped (STA-1670). `design_is_routed` does not see this. The stage now runs
-  in rounds and checks each round's extraction for opens; on trial A1's
-  database the check finds 39, `clk_core` and 38 clock trunk and feed nets with
-  the tree's non-default rule, and trial E6 stopped on 36 of them.
+  global-route repair left them unsized. The repair stage that sizes them on
+  the extracted routes has joined the chain since run f7 and has not yet run
+  in a full pass.
+- Any detailed routing of a routed database rewires every net, 91,607 on run
+  r9's routes. Where the router keeps a wire of the trunk's double-width rule,
+  it writes some of its segments as single points, which cut `clk_core` at its
+  port pin and 38 trunk and feed nets (trials A1 and W2). `design_is_routed`
+  does not see this, and the repair stage's check of each round's extraction
+  does. The stage destroys those nets' wires before each route, which left
+  no open net on r9 (trial W1). The cause inside the router is not traced.
 - 89 nets break the antenna ratio on the detailed routes (run f7, up to 339 on
-  Metal3), though the repair on the global routes left none. One repair round
-  on the detailed routes leaves 5 (trial A1), but see the item above.
+  Metal3), though the repair on the global routes left none. On the global
+  routes those nets reach a median 0.35 of the limit (trial N1), so they are
+  repaired on the detailed routes by the repair stage, where one round left 5
+  (trial A1).
 - Six register clock pins have up to 241 ps of slew at typical (limit 150 ps,
   run f7). The worst, `fit.angle_unit.x[15]`, hangs on a leaf net of 266 fF.
 - Global-route slack differs from sign-off by up to 658 ps (95th percentile
   440 ps, run f7), and the 95th-percentile loss to sign-off exceeds each
   stage's setup margin (placement 449 ps against 0.25 ns, tree 329 ps against
-  0.15 ns, global route 176 ps against 0). The margins in the specification are
-  from run f1 and have to be set again from run f7's drift.
-- TopMetal1's fitted capacitance is 10.1% over the extraction (run f7). The
-  fit comes from run f3, when TopMetal1 carried more signal wire.
+  0.15 ns, global route 176 ps against 0). The margins are now set from run
+  f7's drift (0.45, 0.35 and 0.20 ns), which no full pass has yet shown
+  (`runs/correlation.rst`).
+- TopMetal1's fitted capacitance is 10.1% over the extraction (run f7), on a
+  fit from run f3. The layer RC is now refitted on run f7, which no full pass
+  has yet shown.
 - The global-route stage's setup repair strings `buf_1` cells in series on
   long nets in the angle unit (twelve cells in run g12). Removing a chain on the
   global routes made the joined net return at 111 fF and another path worse
