@@ -886,6 +886,69 @@ global route. Hold is at the fast corner.
      -
      -
      - median ratio 0.35 of the limit on the global routes; 22 break it, 34 reach half of it
+   * - p27
+     - 066fa75
+     - placement, margin 0.45 ns, layer RC of f7 (tenth pass)
+     - +0.11
+     - 0
+     -
+     -
+     -
+     - 866 s
+   * - c14
+     - 066fa75
+     - clock tree, margin 0.35 ns
+     - -0.06
+     - -0.09
+     - +0.07
+     -
+     -
+     - 341 s
+   * - g14
+     - 066fa75
+     - global route, margin 0.20 ns
+     - -0.58
+     - -0.95
+     - +0.07
+     - 0
+     -
+     - first routes -1.38/-45.71; 0 antenna nets; 1,878 s
+   * - r10
+     - 066fa75
+     - detailed route
+     - -0.695
+     - -2.173
+     - +0.007
+     -
+     - 0
+     - own extraction; 96 antenna nets; 3,717 s
+   * - e1
+     - 066fa75
+     - repair stage, round 1 not kept
+     - -1.320
+     - -7.369
+     - +0.036
+     -
+     - 0
+     - own extraction; 1 antenna net; 0 open nets; 27 buf_1 in series on the worst path; 3,384 s
+   * - f8
+     - 066fa75
+     - final, views, own checks and whole sign-off (make signoff from a clean checkout of a7a2e70)
+     - -0.695
+     - -2.172
+     - +0.036
+     -
+     - 0
+     - sign-off figures; 25 checks pass; electrical fails on 2 pins; antenna 96, slack, clocks 5 pins open; wire cap passes on every layer; 262 min in all
+   * - E7
+     - 066fa75
+     - repair stage of a7a2e70 on r9's routes (trial, three threads)
+     - -1.005
+     - -7.129
+     - +0.026
+     -
+     - 0
+     - round 1 not kept; 2 antenna nets; 0 open nets; 28 buf_1 in series on the worst path
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -895,4 +958,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (trials W1 to W3 and N1), ``correlation.rst`` (correlation of the estimates with sign-off on f7).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``correlation.rst`` (correlation of the estimates with sign-off on f7).

@@ -101,3 +101,146 @@ Flow changes for the pass
 * The repair stage is in the chain and the final stage reads its database. It
   runs at the route stage's 12 threads, with at most two rounds and two antenna
   passes in each.
+
+Tenth pass (runs p27, c14, g14, r10, e1 and f8)
+-----------------------------------------------
+
+``make signoff`` ran from a clean checkout of commit a7a2e70 (RTL 066fa75) with
+an empty ``build/``, at the pinned thread counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Time
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Ninth pass
+   * - Placement
+     - p27
+     - 866 s
+     - +0.11
+     - 0
+     -
+     - +0.12, 0 (p26)
+   * - Tree
+     - c14
+     - 341 s
+     - -0.06
+     - -0.09
+     - +0.07
+     - 0.00, 0, +0.08 (c13)
+   * - Global route, first routes
+     - g14
+     -
+     - -1.38
+     - -45.71
+     - -0.13
+     - -1.73, -32.95 (g13)
+   * - Global route, after repair
+     - g14
+     - 1,878 s
+     - -0.58
+     - -0.95
+     - +0.07
+     - -0.47, -1.43, +0.04 (g13)
+   * - Detailed route
+     - r10
+     - 3,717 s
+     - -0.695
+     - -2.173
+     - +0.007
+     - -0.707, -4.207, +0.029 (r9)
+   * - Repair stage, round 1
+     - e1
+     - 3,384 s
+     - -1.320
+     - -7.369
+     - +0.036
+     - (not in the chain)
+
+The detailed route and repair rows are the repair stage's own extraction at the
+slow corner, without the sign-off run. g14 left 0 overflow and 0 antenna nets on
+the global routes, with tap means of 2.428 to 2.594 ns. r10 finished with 0
+markers and 96 antenna nets.
+
+The repair stage's round 1 buffered 5 clock sinks, repaired on round 0's
+extraction to -0.540 ns on its own estimate (139 buffers inserted, 21 cells
+resized), and changed 296 nets. With the trunk rule's wires destroyed before
+each route, it routed to 0 markers in 700 s, and two antenna passes took the
+antenna nets from 95 to 8 and then 1 (2,057 s). Its extraction found no open
+net. Setup fell to -1.320 ns, so the round was not kept, and the final stage
+read round 0, which is r10's database without fillers::
+
+   eco: round 1 setup_slow -1.320 tns_slow -7.369 setup_fast 2.530 hold_slow 0.191 hold_fast 0.036 extract_time 203 markers 0 antenna_nets 1 antenna_passes {95 8} nets_changed 296 repair_time 163 route_time 700 antenna_time 2057
+   eco: round 1 not kept
+
+The worst path of round 1 runs from ``fit.angle_unit.exponent[0]`` to
+``fit.angle_unit.x[6]``, and it holds a chain of 27 ``buf_1`` cells of the
+setup repair (``rebuffer30852`` to ``rebuffer30876``) between two ``nor2_2``
+gates that stand 5 um apart. The chain costs about 3.2 ns on the extraction. The
+same repair on r9's routes (trial E7, three threads) strung 28 such cells on
+the path to ``fit.angle_unit.x[16]`` and read -1.005 ns against -0.707 ns. This
+is the fault that made the tree stage skip buffering in its setup repair.
+
+Sign-off of run f8
+------------------
+
+The final stage, views, own checks and the whole sign-off run (``-j 8``,
+``--record``) followed. The whole pass took 262 minutes, of which the flow to
+the final database took 11,199 s and the sign-off run 2,170 s::
+
+   SIGNOFF FAIL ulsync (not signed off): 25 passed; failed: electrical; open: antenna, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f7 (ninth pass)
+     - f8 (tenth pass)
+   * - Setup, ``func``, slow
+     - -0.707 ns, 23 endpoints, -4.206 ns
+     - -0.695 ns, 13 endpoints, -2.172 ns
+   * - Hold, lowest
+     - +0.029 ns
+     - +0.036 ns (fast)
+   * - Antenna nets
+     - 89
+     - 96, up to 423.23 on Metal3
+   * - Clock pins over 150 ps at typical
+     - 6, up to 241.14 ps
+     - 5, up to 261.21 ps
+   * - Electrical
+     - pass
+     - 2 pins: ``reference.store.memory/A_MEN`` 0.621 ns (0.595 ns), ``buffers.capture[0][136]`` Q 337.1 fF (300 fF)
+   * - Power
+     - 64.357 mW
+     - 63.955 mW
+   * - Static IR drop
+     - 0.088%
+     - 0.092%
+   * - Clock insertion and skew, slow
+     - 2.441 ns, 0.427 ns
+     - 2.444 ns, 0.437 ns
+   * - Clock insertion and skew, typical and fast
+     - 1.590 and 0.271 ns, 1.114 and 0.180 ns
+     - 1.587 and 0.265 ns, 1.105 and 0.163 ns
+   * - Wire capacitance, worst layer
+     - TopMetal1 +10.1% (fails)
+     - Metal4 -1.6%, TopMetal1 -0.4% (passes)
+   * - Global route against sign-off
+     - 658 ps worst, 440 ps 95th percentile
+     - 789 ps worst, 472 ps 95th percentile
+   * - 95th-percentile loss against margin
+     - 449/250, 329/150, 176/0 ps
+     - 456/450, 319/350, 195/200 ps
+
+The refit of the layer RC on f7 brought every layer within 2% of the extraction
+(``make check-wire-cap``), and with the margins set from f7's drift the tree and
+global route lose less than their margins. Placement loses 6 ps more than its
+margin. The electrical misses are new. The repair stage's extraction of round 0
+shows both, and its round 1 left both as they were, so its plain
+``repair_design`` does not reach them. Their cause is not traced. The own checks pass except ``stage_slack``, and ``views_timing``
+passes. The layout picture is ``tenth_pass.png``.

@@ -11,56 +11,56 @@ buffers and one 256x32 reference store.
 The block is **not signed off**. The RTL was frozen at commit 04b6c82 with the
 outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed since
 (specification, section Changes after the freeze) for setup misses and so that
-each register value is held once (RTL 066fa75). The state of record is run f7
-of the ninth pass (`runs/ninth_pass.rst`): `make signoff` from a clean checkout
-of commit 1c965da, RTL 066fa75, through every stage to the GDS and the views,
-with the own checks and the whole sign-off run recorded in both modes at every
-corner (175 minutes). The sign-off run ends `SIGNOFF FAIL` with 25 checks
-passing, `rtl`, `equiv`, `gatesim`, `lvs`, `drc`, `ir`, `electrical` and
-`routing` among them. Open are setup (-0.707 ns at the slow corner on 23
-endpoints in the angle unit), 89 antenna nets and six register clock pins with
-up to 241 ps of slew at typical. `electrical` failed only on its stale pending
-row, which is removed. The clock's insertion delay and skew are within the
-specification at every corner (2.441 ns and 0.427 ns at slow), and the fitted
-layer capacitance lies within 6% of the extraction on Metal2 to Metal5, with
-TopMetal1 at +10.1%. Global-route slack still differs from sign-off by up to
-658 ps, and every stage loses more slack than its margin. Each miss stands in
-`signoff/pending` with its figure. The flat block has one level, so flat timing
-across a hierarchy does not apply.
+each register value is held once (RTL 066fa75). The state of record is run f8
+of the tenth pass (`runs/tenth_pass.rst`): `make signoff` from a clean checkout
+of commit a7a2e70, RTL 066fa75, through every stage and the repair stage to the
+GDS and the views, with the own checks and the whole sign-off run recorded in
+both modes at every corner (262 minutes). The sign-off run ends `SIGNOFF FAIL`
+with 25 checks passing, `rtl`, `equiv`, `gatesim`, `lvs`, `drc`, `ir` and
+`routing` among them. Open are setup (-0.695 ns at the slow corner on 13
+endpoints in the angle unit), 96 antenna nets and five register clock pins with
+up to 261 ps of slew at typical, and `electrical` fails on two pins (an SRAM
+enable's slew and one register's load). The clock's insertion delay and skew
+are within the specification at every corner (2.444 ns and 0.437 ns at slow).
+The layer RC, refitted on run f7, lies within 2% of the extraction on every
+layer from Metal2 to TopMetal1. Global-route slack still differs from sign-off
+by up to 789 ps, and placement loses 6 ps more than its margin. Each miss stands
+in `signoff/pending` with its figure. The flat block has one level, so flat
+timing across a hierarchy does not apply.
 
-Since run f7 the repair stage on the extracted routes (`make eco`) is in the
-chain, to size the gates that drive the worst path's long wires and to repair
-the antennas on the detailed routes. A second detailed route of a routed
-database had cut the nets of the clock trunk's double-width rule, because the
-router keeps their wide wires and writes some segments as single points. With
-those nets' wires destroyed before each route, the reroute of run r9 left no
-open net (trial W1, `runs/tenth_pass.rst`). No full pass has run with it yet.
-Earlier passes are recorded in `runs/`: the seventh pass found
-246 unclocked lane registers with `equiv`, and the eighth pass's detailed routing
-stalled over the LTF buffer array, where the global router had laid TopMetal1
-across the SRAMs at twice the density that its tracks allow
-(`runs/eighth_pass.rst`, trial T10).
+The repair stage on the extracted routes (`make eco`) is in the chain. A second
+detailed route of a routed database had cut the nets of the clock trunk's
+double-width rule, because the router keeps their wide wires and writes some
+segments as single points. With those nets' wires destroyed before each route,
+the stage's round on run f8's routes left no open net and took the antenna
+nets from 96 to 1. Its setup repair, however, strung 27 `buf_1` cells in series
+on the worst path, so the round read -1.320 ns and was not kept, and the final
+database is the detailed route's. Earlier passes are recorded in `runs/`: the
+seventh pass found 246 unclocked lane registers with `equiv`, and the eighth
+pass's detailed routing stalled over the LTF buffer array, where the global
+router had laid TopMetal1 across the SRAMs at twice the density that its tracks
+allow (`runs/eighth_pass.rst`, trial T10).
 
-![Routed layout of run f7](runs/ninth_pass.png)
+![Routed layout of run f8](runs/tenth_pass.png)
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run`, `test=workload`, run f7 |
-| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass | `signoff run`, run f7 |
-| Coverage of lines and branches | 90% | 99.33% of lines, 98.94% of branches | `signoff run`, run f7 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run`, run f7 |
-| Starting utilization | 52% | 52.41% on RTL 066fa75; die 2,736.72 x 1,368.36 µm | `make check-utilization`, run f7 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.12 ns, TNS 0 | `make place`, run p26 |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.441 ns, 0.427 ns extracted; typical 1.590 and 0.271 ns, fast 1.114 and 0.180 ns | `make clock-report`, run f7 |
-| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -0.707 ns at the slow corner, 23 endpoints; hold met in both modes at every corner (+0.029 ns) | `signoff run`, run f7 |
-| Static IR drop | 3% per rail | 0.088% on VDD, 0.084% on VSS, with ideal supplies on the TopMetal1 pins | `signoff run`, run f7 |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | not met on TopMetal1: +10.1% (4.76 against 4.33 pF); Metal2 +3.2%, Metal3 -1.6%, Metal4 +1.3%, Metal5 +5.9% | `make check-wire-cap`, run f7 |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 658 ps worst, 440 ps at the 95th percentile, mean 179 ps | `make check-slack`, run f7 |
+| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run`, `test=workload`, run f8 |
+| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass | `signoff run`, run f8 |
+| Coverage of lines and branches | 90% | 99.33% of lines, 98.94% of branches | `signoff run`, run f8 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run`, run f8 |
+| Starting utilization | 52% | 52.41% on RTL 066fa75; die 2,736.72 x 1,368.36 µm | `make check-utilization`, run f8 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.11 ns, TNS 0 | `make place`, run p27 |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.444 ns, 0.437 ns extracted; typical 1.587 and 0.265 ns, fast 1.105 and 0.163 ns | `make clock-report`, run f8 |
+| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -0.695 ns at the slow corner, 13 endpoints; hold met in both modes at every corner (+0.036 ns) | `signoff run`, run f8 |
+| Static IR drop | 3% per rail | 0.084% on VDD, 0.092% on VSS, with ideal supplies on the TopMetal1 pins | `signoff run`, run f8 |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | met: Metal2 +1.4%, Metal3 -0.4%, Metal4 -1.6%, Metal5 +0.6%, TopMetal1 -0.4% (3.66 against 3.67 pF) | `make check-wire-cap`, run f8 |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 789 ps worst, 472 ps at the 95th percentile, mean 186 ps | `make check-slack`, run f8 |
 | Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 148,744 cells, 11,306 flip-flops on RTL 066fa75 | `make synth`, run f7 |
 
-Figures come from run f7 (RTL 066fa75, flow commit 1c965da) unless they name another run. Each names its run, and the records in
+Figures come from run f8 (RTL 066fa75, flow commit a7a2e70) unless they name another run. Each names its run, and the records in
 `runs/` say which flow made it. The cell count is more than twice the
 plan's estimate. The result tables, allocation tables and coarse sums that the
 architecture keeps in flip-flops (11,301 scan registers), and 29 real multipliers
@@ -81,7 +81,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes. The stages run at pinned thread counts: four up to placement, eight for the tree, global route and final stage, and twelve for detailed routing |
 | `make eco` | Repair stage on the extracted detailed routes, into `build/eco`, which `make final` reads. Each round repairs slew, setup and hold on the last extraction, routes the block again with up to two antenna passes, and is extracted, checked for opens and timed in a session of its own; a round is kept only if it loses no setup and keeps hold, at most two rounds, at the route stage's twelve threads |
-| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); 175 minutes from a clean checkout (run f7). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
+| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); 262 minutes from a clean checkout with the repair stage (run f8). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
@@ -102,36 +102,39 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
 
 ## Open items
 
-- Setup misses by 0.707 ns at the slow corner in run f7 (23 endpoints, TNS
-  -4.206 ns), on the angle unit's path from `exponent[0]` to `x[15]`. Two
-  `o21ai_1` cells on it drive 118 and 90 fF of routed wire in 1.41 and 1.21 ns,
-  and the capture register sits at the end of a 266 fF clock leaf net. The
-  global-route repair left them unsized. The repair stage that sizes them on
-  the extracted routes has joined the chain since run f7 and has not yet run
-  in a full pass.
+- Setup misses by 0.695 ns at the slow corner in run f8 (13 endpoints, TNS
+  -2.172 ns), on the angle unit's path from `exponent[0]` to `x[15]`, where an
+  `o21ai_1` drives about 120 fF of routed wire in 1.4 ns. The kit has no
+  larger `o21ai`. The repair stage's setup repair on run f8's extraction
+  strung 27 `buf_1` cells in series between two gates 5 µm apart on that path
+  (28 on run r9's, trial E7), so its round read -1.320 ns and was not kept.
+- `electrical` fails on two pins in run f8: `reference.store.memory/A_MEN`
+  has 0.621 ns of slew at the slow corner (limit 0.595 ns), and
+  `buffers.capture[0][136]` drives 337.1 fF (limit 300 fF). The repair stage's
+  `repair_design` left both as they were. Their cause is not traced.
 - Any detailed routing of a routed database rewires every net, 91,607 on run
   r9's routes. Where the router keeps a wire of the trunk's double-width rule,
   it writes some of its segments as single points, which cut `clk_core` at its
   port pin and 38 trunk and feed nets (trials A1 and W2). `design_is_routed`
   does not see this, and the repair stage's check of each round's extraction
   does. The stage destroys those nets' wires before each route, which left
-  no open net on r9 (trial W1). The cause inside the router is not traced.
-- 89 nets break the antenna ratio on the detailed routes (run f7, up to 339 on
+  no open net on r9 (trial W1) and in run f8's round 1. The cause inside the
+  router is not traced.
+- 96 nets break the antenna ratio on the detailed routes (run f8, up to 423 on
   Metal3), though the repair on the global routes left none. On the global
-  routes those nets reach a median 0.35 of the limit (trial N1), so they are
-  repaired on the detailed routes by the repair stage, where one round left 5
-  (trial A1).
-- Six register clock pins have up to 241 ps of slew at typical (limit 150 ps,
-  run f7). The worst, `fit.angle_unit.x[15]`, hangs on a leaf net of 266 fF.
-- Global-route slack differs from sign-off by up to 658 ps (95th percentile
-  440 ps, run f7), and the 95th-percentile loss to sign-off exceeds each
-  stage's setup margin (placement 449 ps against 0.25 ns, tree 329 ps against
-  0.15 ns, global route 176 ps against 0). The margins are now set from run
-  f7's drift (0.45, 0.35 and 0.20 ns), which no full pass has yet shown
-  (`runs/correlation.rst`).
-- TopMetal1's fitted capacitance is 10.1% over the extraction (run f7), on a
-  fit from run f3. The layer RC is now refitted on run f7, which no full pass
-  has yet shown.
+  routes r9's 89 such nets reach a median 0.35 of the limit (trial N1), so they
+  are repaired on the detailed routes. The repair stage's round 1 left 1 net in
+  run f8, but that round was not kept for its setup.
+- Five register clock pins have up to 261 ps of slew at typical (limit 150 ps,
+  run f8), the worst at `fit.angle_unit.y[7]`.
+- Global-route slack differs from sign-off by up to 789 ps (95th percentile
+  472 ps, run f8). With the margins set from run f7's drift (0.45, 0.35 and
+  0.20 ns), the tree (319 ps) and global route (195 ps) lose less than their
+  margins at the 95th percentile, and placement loses 456 ps, 6 ps over
+  (`runs/correlation.rst` gives the method on run f7).
+- Placement and the tree estimate signal wire with the platform's 2.07 Ω/µm,
+  about five times the fitted resistance of Metal2 to Metal5 (0.44 Ω/µm, run
+  f7). The capacitance, 0.173 fF/µm, matches the fit.
 - The global-route stage's setup repair strings `buf_1` cells in series on
   long nets in the angle unit (twelve cells in run g12). Removing a chain on the
   global routes made the joined net return at 111 fF and another path worse
