@@ -431,6 +431,47 @@ run g13, 45 buffers added and 16 removed, then 4 added and 18 removed). A margin
 covers a stage's systematic loss only. It does not narrow the spread that the
 ``slack_correlation`` target limits.
 
+Run f8 with the refit and the new margins
+-----------------------------------------
+
+The tenth pass (run f8) ran with the layer RC refitted on f7 and the margins
+that f7's drift implies (0.45, 0.35 and 0.20 ns). The wire capacitance target
+is met on every layer, and the tree and global route lose less than their
+margins. Placement misses its margin by 6 ps, and global-route slack still
+differs from sign-off by up to 789 ps::
+
+   PASS: TopMetal1 estimate 3.66 pF, extracted 3.67 pF, error -0.4% (limit 10%)
+   FAIL: placement: 95th percentile slack loss 456 ps (limit: setup margin 450 ps)
+   PASS: clock tree: 95th percentile slack loss 319 ps (limit: setup margin 350 ps)
+   PASS: global route: 95th percentile slack loss 195 ps (limit: setup margin 200 ps)
+   FAIL: global route against sign-off: worst difference 789 ps (limit 200 ps), mean 186 ps, 95th percentile 472 ps
+
+.. list-table:: Estimate against extraction on run f8
+   :header-rows: 1
+
+   * - Figure
+     - f7
+     - f8
+   * - Layer capacitance error, Metal2 to TopMetal1
+     - +3.2, -1.6, +1.3, +5.9, +10.1%
+     - +1.4, -0.4, -1.6, +0.6, -0.4%
+   * - Global route against sign-off, worst and 95th percentile
+     - 658 ps, 440 ps
+     - 789 ps, 472 ps
+   * - Loss at placement, tree and global route
+     - 449, 329, 176 ps
+     - 456, 319, 195 ps
+   * - Margins
+     - 0.25, 0.15, 0 ns
+     - 0.45, 0.35, 0.20 ns
+
+The largest difference at global route lies at
+``fit.combiner.imag_product[27]``, where global route reads 789 ps worse than
+sign-off. Its cause has not been traced. Placement and the tree still estimate
+signal wire with the platform's 2.07 Ω/µm, about five times the fitted 0.44
+Ω/µm of Metal2 to Metal5 on f7, and this has not been changed or measured
+apart.
+
 Not measured
 ------------
 
