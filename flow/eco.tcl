@@ -118,12 +118,14 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: round $round from round $previous"
 
     # Read the previous round's extraction
-    # Every net that the repairs add or change is timed on the fitted layer RC of its placement
-    # Steiner tree, the rest on their extraction (trial E3).
+    # Every net that the repairs add or change is timed on its placement Steiner tree, the rest on
+    # their extraction (trial E3). The Steiner wire takes the fitted resistance of Metal2 to Metal5
+    # (run f7), since the platform's 2.07 ohm/um is about five times the extraction's.
     foreach corner {slow fast} {
         read_spef -corner $corner $eco/round_${previous}_$corner.spef
     }
     ::est::set_parasitics_src placement
+    set_scaled_wire_rc -signal 4.40e-04 1.735e-04
     report_worst_slack -max
     report_tns -max
     report_worst_slack -min
@@ -154,11 +156,15 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: $slow_sinks clock sinks buffered"
 
     # Repair slew, capacitance and fanout
-    repair_design
+    # Half the slew limit makes the repair buffer the long nets of the kit's only o21ai, which drive
+    # about 120 fF in 1.4 ns on the angle unit's worst path (trial E9).
+    repair_design -slew_margin 50 -cap_margin 20
     puts "eco: design repaired after [elapsed] s"
 
-    # Repair setup at the slow corner
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    # Repair setup at the slow corner by sizing
+    # With buffering, the repair strung 27 buf_1 in series between two gates 5 um apart on the
+    # worst path, which cost 3.2 ns on the next extraction (run e1: -1.320 ns from -0.695 ns).
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
     puts "eco: setup repaired after [elapsed] s"
 
     # Repair hold at both corners

@@ -949,6 +949,15 @@ global route. Hold is at the fast corner.
      -
      - 0
      - round 1 not kept; 2 antenna nets; 0 open nets; 28 buf_1 in series on the worst path
+   * - E9
+     - 066fa75
+     - repair stage on r10's routes with sizing only, half the slew limit and the fitted Steiner resistance (trial, seven threads)
+     - -0.332
+     - -0.474
+     - +0.039
+     -
+     - 0
+     - round 1 kept, own extraction; 1 antenna net; 0 open nets; no sign-off run
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on

@@ -244,3 +244,48 @@ margin. The electrical misses are new. The repair stage's extraction of round 0
 shows both, and its round 1 left both as they were, so its plain
 ``repair_design`` does not reach them. Their cause is not traced. The own checks pass except ``stage_slack``, and ``views_timing``
 passes. The layout picture is ``tenth_pass.png``.
+
+Repair stage by sizing (trial E9)
+---------------------------------
+
+Trial E9 ran the repair stage on r10's routes (seven threads) with three changes.
+The repair's Steiner estimate of changed nets takes the fitted resistance of
+Metal2 to Metal5 (0.44 Ω/um on f7) in place of the platform's 2.07 Ω/um.
+``repair_design`` works to half the slew limit and 80% of the capacitance limit,
+so that it buffers the long nets of ``o21ai_1``, the kit's only ``o21ai``. The
+setup repair sizes and swaps pins only, without buffering. ``repair_design``
+then repaired 280 slew, 20 capacitance and 6 fanout violations (152 buffers, 75
+cells resized), which took the estimate from -0.695 ns to -0.326 ns, and sizing
+took it to -0.167 ns. Round 1 routed to 0 markers, two antenna passes took the
+antenna nets from 105 to 8 and then 1, and its extraction found no open net::
+
+   eco: round 1 setup_slow -0.332 tns_slow -0.474 setup_fast 2.536 hold_slow 0.177 hold_fast 0.039 extract_time 219 markers 0 antenna_nets 1 antenna_passes {105 8} nets_changed 641 repair_time 197 route_time 1517 antenna_time 2880
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own extraction, slow corner
+     - Round 0 (r10)
+     - Round 1, e1
+     - Round 1, E9
+   * - Setup WNS
+     - -0.695 ns
+     - -1.320 ns
+     - -0.332 ns
+   * - Setup TNS
+     - -2.173 ns
+     - -7.369 ns
+     - -0.474 ns
+   * - Hold, fast
+     - +0.007 ns
+     - +0.036 ns
+     - +0.039 ns
+   * - Antenna nets
+     - 96
+     - 1
+     - 1
+
+The round was kept. Its second round had started when the session ended and
+gave no figure. No final stage, own check or sign-off run was made on E9's
+database. The three changes are in the committed repair stage, and the next full
+pass must show them.

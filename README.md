@@ -108,6 +108,10 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   larger `o21ai`. The repair stage's setup repair on run f8's extraction
   strung 27 `buf_1` cells in series between two gates 5 µm apart on that path
   (28 on run r9's, trial E7), so its round read -1.320 ns and was not kept.
+  Sized without buffering, after a slew repair to half the limit, the round
+  on r10's routes read -0.332 ns, TNS -0.474 ns, with 1 antenna net and hold
+  +0.039 ns on its own extraction (trial E9). That stage is committed, and no
+  full pass or sign-off run has been made with it.
 - `electrical` fails on two pins in run f8: `reference.store.memory/A_MEN`
   has 0.621 ns of slew at the slow corner (limit 0.595 ns), and
   `buffers.capture[0][136]` drives 337.1 fF (limit 300 fF). The repair stage's
