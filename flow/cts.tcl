@@ -663,8 +663,9 @@ report_tns -min
 
 # Repair slew, capacitance and fanout
 # The clock gates now stand at their box centres, often far from the logic that drives their
-# enables, and those nets need buffers before timing repair.
-repair_design
+# enables, and those nets need buffers before timing repair. Slew is repaired to half the limit, as
+# at placement.
+repair_design -slew_margin 50 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 

@@ -57,7 +57,8 @@ report_tns -min
 # Repair slew, capacitance and fanout, with margin for the extracted wire
 # Run f3 left 79 pins over the slew limit and 38 over the capacitance limit at sign-off after a
 # repair without margin here, on nets whose extracted wire exceeded the global-route estimate.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew is repaired to half the limit, as at placement and after the tree (trial T1).
+repair_design -slew_margin 50 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt

@@ -16,14 +16,19 @@ set_routing_layers -signal Metal2-TopMetal1
 check_constraints
 
 # Buffer the ports and repair slew, capacitance and fanout
+# Slew is repaired to half the kit's limit of 2.5 ns at the slow corner. A weak driver on a long
+# net, such as an o21ai_1 (the kit's only o21ai) with 100 fF at 1.5 ns, has a delay that follows
+# every error of the wire estimate. The repair stage's round on run r10's routes met such nets at
+# 1.4 ns on the worst path (trial E9). Bounded at every stage from placement on, the global routes
+# read -0.39 ns in trial T1 against -0.58 ns in run g14.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 50 -cap_margin 20
 
 # Legalize, then repair what legalization left and legalize again
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 50 -cap_margin 20
 detailed_placement
 
 # Size and buffer the worst setup paths, then legalize
