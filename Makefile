@@ -121,7 +121,7 @@ $(BUILD_DIR)/gpl/ulsync.odb: $(STAMPS)/gpl.sha256
 place: $(BUILD_DIR)/place/ulsync.odb
 
 $(STAMPS)/place.sha256: FORCE | $(BUILD_DIR)/gpl/ulsync.odb
-	$(call hash_inputs,flow/place.tcl flow/session.tcl flow/flow.sdc constraints/func.sdc \
+	$(call hash_inputs,flow/place.tcl flow/rebuffer_chains.tcl flow/session.tcl flow/flow.sdc constraints/func.sdc \
 		$(TECH_DIR)/setup.tcl flow/layer_rc.tcl $(BUILD_DIR)/gpl/ulsync.odb,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place/ulsync.odb: $(STAMPS)/place.sha256

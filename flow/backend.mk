@@ -40,7 +40,7 @@ $(BUILD_DIR)/route/ulsync.odb: $(STAMPS)/route.sha256
 eco: $(BUILD_DIR)/eco/ulsync.odb
 
 $(STAMPS)/eco.sha256: FORCE | $(BUILD_DIR)/route/ulsync.odb
-	$(call hash_inputs,flow/eco.tcl flow/extract.tcl flow/spef_scale.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
+	$(call hash_inputs,flow/eco.tcl flow/rebuffer_chains.tcl flow/extract.tcl flow/spef_scale.tcl flow/hold_repair.tcl $(STAGE_INPUTS) $(BUILD_DIR)/route/ulsync.odb \
 		$(PLATFORM_DIR)/rcx_patterns.rules,THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/eco/ulsync.odb: $(STAMPS)/eco.sha256

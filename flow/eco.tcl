@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
 set build $::env(BUILD_DIR)
 set eco $build/eco
 file mkdir $eco
@@ -106,9 +107,10 @@ set sink_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 # Repair and route in rounds
 # Each round repairs on the last extraction, routes the whole block again and is extracted and
 # timed. The router rewrites every net of a routed database, untouched clock trunks included (trial
-# E5), so a round is judged only on its own extraction. A round that loses slow-corner setup WNS or
-# TNS, breaks hold or leaves router markers is not kept, and the rounds end there. A second round
-# runs only if the first is kept and still misses setup or hold. The taps are not balanced again here, since the
+# E5), so a round is judged only on its own extraction. A round that breaks hold, leaves router
+# markers, or loses setup without leaving fewer antenna nets is not kept (see below), and the rounds
+# end there. A second round runs only if the first is kept and still misses setup or hold or leaves
+# antenna nets. The taps are not balanced again here, since the
 # rerouted trunks do not keep the balance (run f4: one trunk 0.6 ns earlier). With the balancing
 # and the clock delay step, the repairs of trial E5 reached -1.54 ns before routing, and -1.48 ns
 # without them (trial E6).
@@ -155,16 +157,64 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "eco: $slow_sinks clock sinks buffered"
 
+    # Size up registers whose extracted load breaks the capacitance limit
+    # The scan flip-flops are on the don't-use list, so that only the scan map places them, and the
+    # resizer leaves them as they are. buffers.capture[0][136] drove 339 fF at the slow corner
+    # (limit 300 fF) in runs f8 and f9, on a route that detours around an SRAM, which the resizer's
+    # Steiner estimate does not see. Each such register named in the last extraction's electrical
+    # report takes the scan map's larger size (sdfrbpq_2 allows 600 fF).
+    set larger [dict create]
+    foreach {plain scan} $scan_map {
+        if {[regexp {^(.*)_1$} $scan -> stem] && [lsearch -exact $scan_map ${stem}_2] >= 0} {
+            dict set larger $scan ${stem}_2
+        }
+    }
+    set registers [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $larger [[$inst getMaster] getName]]} {
+            dict set registers [string map {\\ ""} [$inst getName]] $inst
+        }
+    }
+    set file [open $eco/round_${previous}_electrical.rpt]
+    set report [read $file]
+    close $file
+    set sized_registers 0
+    set in_section 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^max } $line]} {
+            set in_section [expr {$line eq "max capacitance"}]
+            continue
+        }
+        if {!$in_section || ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} continue
+        if {![dict exists $registers $name]} continue
+        set inst [dict get $registers $name]
+        set master [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
+        puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+        incr sized_registers
+    }
+    puts "eco: $sized_registers registers sized up for their load"
+
     # Repair slew, capacitance and fanout
     # Half the slew limit makes the repair buffer the long nets of the kit's only o21ai, which drive
     # about 120 fF in 1.4 ns on the angle unit's worst path (trial E9).
     repair_design -slew_margin 50 -cap_margin 20
     puts "eco: design repaired after [elapsed] s"
 
-    # Repair setup at the slow corner by sizing
-    # With buffering, the repair strung 27 buf_1 in series between two gates 5 um apart on the
-    # worst path, which cost 3.2 ns on the next extraction (run e1: -1.320 ns from -0.695 ns).
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
+    # Repair setup at the slow corner, then take out chains of rebuffering cells
+    # With buffering alone, the repair strung 27 buf_1 in series between two gates 5 um apart on
+    # the worst path, which cost 3.2 ns on the next extraction (run e1: -1.320 ns from -0.695 ns).
+    # Sizing alone cannot split the long nets of an o21ai_1, which has no larger size: on run e2's
+    # last round one drove 83 fF in 0.67 ns at the end of the worst path. So the repair buffers,
+    # every rebuffering cell in a run of three or more is removed, and sizing repairs those paths
+    # again, as at placement.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    set chained [rebuffer_chains $block]
+    puts "eco: [llength $chained] rebuffering cells in chains of three or more"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
+    }
     puts "eco: setup repaired after [elapsed] s"
 
     # Repair hold at both corners
@@ -262,18 +312,22 @@ for {set round 1} {$round <= 2} {incr round} {
     report_round $round $figures($round)
 
     # Keep the round only if it gains
+    # A round must route without markers and keep hold. It is kept if it loses neither setup WNS
+    # nor TNS, or if it leaves fewer antenna nets for at most 50 ps of WNS, since an antenna net
+    # fails sign-off whatever the slack. Run e3's round 1 took r12's antenna nets from 103 to 4 and
+    # its TNS from -0.588 to -0.441 ns, but lost 21 ps of WNS, and the stage kept round 0.
     set wns [dict get $figures($round) setup_slow]
     set best_wns [dict get $figures($best) setup_slow]
     set hold [expr {min([dict get $figures($round) hold_slow], [dict get $figures($round) hold_fast])}]
     set best_hold [expr {min([dict get $figures($best) hold_slow], [dict get $figures($best) hold_fast])}]
-    if {$violations > 0 || $wns < $best_wns
-            || [dict get $figures($round) tns_slow] < [dict get $figures($best) tns_slow]
-            || $hold < min(0.0, $best_hold)} {
+    set gains_setup [expr {$wns >= $best_wns && [dict get $figures($round) tns_slow] >= [dict get $figures($best) tns_slow]}]
+    set gains_antennas [expr {$antennas < [dict get $figures($best) antenna_nets] && $wns >= $best_wns - 0.05}]
+    if {$violations > 0 || $hold < min(0.0, $best_hold) || !($gains_setup || $gains_antennas)} {
         puts "eco: round $round not kept"
         break
     }
     set best $round
-    if {$wns >= 0.0 && $hold >= 0.0} break
+    if {$wns >= 0.0 && $hold >= 0.0 && $antennas == 0} break
 }
 
 # Write the best round's database

@@ -41,34 +41,9 @@ repair_timing -setup -setup_margin 0.45
 detailed_placement
 
 # Take out chains of rebuffering cells
-# repair_timing can string dozens of single-fanout buffers along one path and then fail on it.
 # Every rebuffer in a run of three or more goes, and sizing alone repairs the paths again.
-proc single_load {inst} {
-    set net [[$inst findITerm X] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} { return "" }
-    return [[lindex $loads 0] getInst]
-}
-proc rebuffer_driver {inst} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set source [$driver getInst]
-    if {![string match rebuffer* [$source getName]] || [single_load $source] ne $inst} { return "" }
-    return $source
-}
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [rebuffer_driver $inst] ne ""} continue
-    set chain [list $inst]
-    set next [single_load $inst]
-    while {$next ne "" && [string match rebuffer* [$next getName]]} {
-        lappend chain $next
-        set next [single_load $next]
-    }
-    if {[llength $chain] >= 3} {
-        lappend chained {*}[lmap member $chain {$member getName}]
-    }
-}
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+set chained [rebuffer_chains $block]
 puts "place: [llength $chained] rebuffering cells in chains of three or more"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained

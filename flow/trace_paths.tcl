@@ -48,6 +48,10 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Time the design before listing the endpoints
+# The endpoint list follows case analysis only once timing is updated, and the flow's constraints
+# free the scan enable after the functional ones held it.
+puts [format "trace_paths: %s worst setup slack %.3f ns" $stage [expr {[sta::worst_slack_cmd max] * 1e9}]]
 set found 0
 set out [open $::env(TRACE_OUT) w]
 foreach pin [sta::endpoints] {
