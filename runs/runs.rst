@@ -958,6 +958,123 @@ global route. Hold is at the fast corner.
      -
      - 0
      - round 1 kept, own extraction; 1 antenna net; 0 open nets; no sign-off run
+   * - p28
+     - 066fa75
+     - placement (eleventh pass, make signoff from a clean checkout of 03aa0c1)
+     - +0.11
+     - 0
+     -
+     -
+     -
+     - 395 s; same figures as p27 on a new machine
+   * - c15
+     - 066fa75
+     - clock tree
+     - -0.06
+     - -0.09
+     - +0.07
+     -
+     -
+     - 180 s
+   * - g15
+     - 066fa75
+     - global route
+     - -0.58
+     - -0.95
+     - +0.07
+     - 0
+     -
+     - first routes -1.38/-45.71; 0 antenna nets; 849 s
+   * - r11
+     - 066fa75
+     - detailed route
+     - -0.695
+     - -2.173
+     - +0.007
+     -
+     - 0
+     - own extraction; 96 antenna nets; 1,913 s
+   * - e2
+     - 066fa75
+     - repair stage, rounds 1 and 2 kept
+     - -0.206
+     - -0.389
+     - +0.039
+     -
+     - 0
+     - own extraction; round 1 -0.332/-0.474; 0 antenna nets; 0 open nets; 3,109 s
+   * - f9
+     - 066fa75
+     - final, views, own checks and whole sign-off
+     - -0.206
+     - -0.389
+     - +0.039
+     -
+     - 0
+     - sign-off figures; 25 checks pass; 0 antenna nets, 0 clock pins over the limit; electrical 1 pin (339.1 fF); global route against sign-off 1,417 ps; 146 min in all
+   * - L1
+     - 066fa75
+     - 03aa0c1 to global route with slew repaired to half the limit from placement on (trial, four threads from the tree on)
+     - -0.39
+     - -0.68
+     - +0.03
+     - 0
+     -
+     - placement +0.06, tree -0.16/-0.16; area +0.4% on g15; 0 antenna nets
+   * - p29
+     - 066fa75
+     - placement, slew to half the limit (twelfth pass, make grt and then make signoff from a clean checkout of cbebf4c)
+     - +0.06
+     - 0
+     -
+     -
+     -
+     - 314 s
+   * - c16
+     - 066fa75
+     - clock tree
+     - -0.16
+     - -0.16
+     - +0.07
+     -
+     -
+     - 194 s
+   * - g16
+     - 066fa75
+     - global route
+     - -0.39
+     - -0.68
+     - +0.03
+     - 0
+     -
+     - first routes -1.65/-40.15; 0 antenna nets; 1,022 s; same figures as L1
+   * - r12
+     - 066fa75
+     - detailed route
+     - -0.337
+     - -0.588
+     - +0.017
+     -
+     - 0
+     - own extraction; 103 antenna nets; 1,852 s
+   * - e3
+     - 066fa75
+     - repair stage, round 1 not kept (lost 21 ps of WNS)
+     - -0.358
+     - -0.441
+     - +0.033
+     -
+     - 0
+     - round 1's own extraction; 4 antenna nets; final database is r12's; 1,755 s
+   * - f10
+     - 066fa75
+     - final, views, own checks and whole sign-off
+     - -0.337
+     - -0.588
+     - +0.017
+     -
+     - 0
+     - sign-off figures; 25 checks pass; antenna 103, slack, clocks 6 pins open; global route against sign-off 769 ps; 93 min in all
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -967,4 +1084,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``correlation.rst`` (correlation of the estimates with sign-off on f7).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``eleventh_pass.rst`` (p28, c15, g15, r11, e2, f9, the trace of global route against sign-off on f9 and trial L1), ``twelfth_pass.rst`` (p29, c16, g16, r12, e3, f10 and the trace on f10), ``correlation.rst`` (correlation of the estimates with sign-off on f7).

@@ -1,0 +1,223 @@
+Twelfth full pass
+=================
+
+The trace of run f9 (*Eleventh full pass*, section Global route against sign-off)
+found the largest differences between global route and sign-off on nets that
+global route timed at 1.1 to 1.8 ns of slew and the repair stage then buffered.
+Commit d9be521 repairs slew to half the kit's limit at placement, after the tree
+and at global route, as the repair stage already did (trial L1). The twelfth pass
+runs it.
+
+Twelfth pass (runs p29, c16, g16, r12, e3 and f10)
+--------------------------------------------------
+
+The pass ran from a clean checkout of commit cbebf4c (RTL 066fa75) with an empty
+``build/``, at the pinned thread counts: ``make grt`` first, while the eleventh
+pass was routing, and then ``make signoff`` in the same checkout, which reused
+the stages up to global route by their inputs' content. The stages up to global
+route gave trial L1's figures, although L1 ran the tree and global route at four
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Time
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Eleventh pass
+   * - Placement
+     - p29
+     - 314 s
+     - +0.06
+     - 0
+     -
+     - +0.11, 0 (p28)
+   * - Tree
+     - c16
+     - 194 s
+     - -0.16
+     - -0.16
+     - +0.07
+     - -0.06, -0.09, +0.07 (c15)
+   * - Global route, first routes
+     - g16
+     -
+     - -1.65
+     - -40.15
+     - -0.13
+     - -1.38, -45.71 (g15)
+   * - Global route, after repair
+     - g16
+     - 1,022 s
+     - -0.39
+     - -0.68
+     - +0.03
+     - -0.58, -0.95, +0.07 (g15)
+   * - Detailed route
+     - r12
+     - 1,852 s
+     - -0.337
+     - -0.588
+     - +0.017
+     - -0.695, -2.173, +0.007 (r11)
+   * - Repair stage, round 1 (not kept)
+     - e3
+     - 1,755 s
+     - -0.358
+     - -0.441
+     - +0.033
+     - -0.332, -0.474, +0.039 (e2)
+
+The detailed route and repair rows are the repair stage's own extraction at the
+slow corner. With the slew bound at every stage, the detailed routes read
+-0.337 ns against r11's -0.695 ns, and TNS fell from -2.173 to -0.588 ns. r12
+left 0 markers and 103 antenna nets.
+
+Round 1 of e3 buffered 6 clock sinks, changed 225 nets (641 in e2), routed to 0
+markers and took the antenna nets from 116 to 14 and then 4. Its TNS improved,
+but its WNS fell by 21 ps, and the stage's rule then dropped the round and wrote
+round 0, that is r12's routes without fillers::
+
+   eco: round 0 setup_slow -0.337 tns_slow -0.588 setup_fast 2.534 hold_slow 0.164 hold_fast 0.017 extract_time 78 antenna_nets 103
+   eco: round 1 setup_slow -0.358 tns_slow -0.441 setup_fast 2.534 hold_slow 0.177 hold_fast 0.033 extract_time 98 markers 0 antenna_nets 4 antenna_passes {116 14} nets_changed 225 repair_time 65 route_time 526 antenna_time 961
+   eco: round 1 not kept
+
+Sign-off of run f10
+-------------------
+
+The pass took 93 minutes, of which the flow to the final database took 3,716 s
+and the sign-off run 907 s::
+
+   SIGNOFF FAIL ulsync (not signed off): 25 passed; failed: electrical; open: antenna, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+``electrical`` fails only because its pending row names nothing that fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f9 (eleventh pass)
+     - f10 (twelfth pass)
+   * - Setup, ``func``, slow
+     - -0.206 ns, 3 endpoints, -0.389 ns
+     - -0.337 ns, 5 endpoints, -0.588 ns
+   * - Hold, lowest
+     - +0.039 ns
+     - +0.017 ns (fast)
+   * - Antenna nets
+     - 0
+     - 103, up to 432.47 on Metal3
+   * - Clock pins over 150 ps at typical
+     - 0
+     - 6, up to 231.69 ps (``fit.angle_unit.y[7]``)
+   * - Electrical
+     - 1 pin (339.1 fF)
+     - none
+   * - Power
+     - 63.986 mW
+     - 64.049 mW
+   * - Static IR drop, worst rail
+     - 0.092%
+     - 0.093%
+   * - Clock insertion and skew, slow
+     - 2.533 ns, 0.530 ns
+     - 2.482 ns, 0.487 ns
+   * - Clock insertion and skew, typical and fast
+     - 1.634 and 0.315 ns, 1.128 and 0.189 ns
+     - 1.603 and 0.294 ns, 1.133 and 0.204 ns
+   * - Wire capacitance, Metal2 to TopMetal1
+     - +0.6, +0.1, -1.1, +2.9, -0.7%
+     - +0.5, -0.1, -3.2, -1.6, +3.4%
+   * - Global route against sign-off
+     - 1,417 ps worst, 940 ps 95th percentile, mean 287 ps
+     - 769 ps worst, 439 ps 95th percentile, mean 175 ps
+   * - 95th-percentile loss against margin
+     - 408/450, 261/350, 114/200 ps
+     - 443/450, 295/350, 184/200 ps
+
+f10 is the detailed route's database without a repair round, so its antenna nets
+and clock pins are those that the repair stage's round 1 would have repaired.
+Every own check passes except ``stage_slack``, whose only miss is global route
+against sign-off.
+
+Global route against sign-off on run f10
+----------------------------------------
+
+Without a repair round between them, f10 shows the estimate's own error at
+global route. ``flow/trace_paths.tcl`` and ``scripts/compare_paths.py`` split 41
+endpoints as on f9 (the 25 largest differences among global route's 500 worst,
+global route's ten worst and sign-off's ten worst). Over them the mean absolute
+part is 224 ps in the launch clock, 350 ps in the data path and 173 ps in the
+capture clock. Global route is pessimistic on 386 of its 500 worst endpoints,
+and 171 of them differ by more than 200 ps, 47 in the fit lanes, 29 on the
+ingress calibration registers ``cal_x0`` and ``cal_x1`` and 12 on the bridge's
+read data.
+
+.. list-table:: Largest differences, global route less sign-off (run f10, slow corner, ps)
+   :header-rows: 1
+   :widths: 36 10 10 10 10 24
+
+   * - Endpoint
+     - Slack
+     - Launch
+     - Data path
+     - Capture
+     - Loads on the path at global route and sign-off
+   * - ``fit.combiner.imag_product[27]``/D
+     - -768
+     - +243
+     - +715
+     - +232
+     - 163 and 122 fF at ``imag_low[9]``/Q; 38 and 23 fF at an ``xor2_1``
+   * - ``coarse.shared_low[1][16]``/D
+     - -752
+     - +243
+     - +526
+     - +198
+     - 46 and 22 fF at an ``xor2_1``
+   * - ``ingress.cal_x1[21]``/D
+     - -613
+     - +269
+     - +506
+     - +186
+     - 117 and 76 fF at a ``buf_2``
+   * - ``ingress.cal_x0[10]``/D
+     - -588
+     - +256
+     - +473
+     - +193
+     - 48 and 26 fF at a ``nand2_1``
+   * - ``ingress.cal_x1[10]``/D
+     - -550
+     - +265
+     - +448
+     - +182
+     - 240 and 151 fF at a ``buf_8``
+   * - ``ingress.imag_cosine_low[0][14]``/D
+     - -528
+     - +272
+     - +473
+     - +247
+     - 57 and 40 fF at ``product_imag[0][0]``/Q
+
+Two parts make up the difference:
+
+* The data path is 0.4 to 0.7 ns slower at global route, spread over its stages.
+  On these paths, the nets whose stage delay differs most carry 30 to 110% more
+  load in the global-route estimate than in the extraction, although every layer's estimate lies within 3.4% of the
+  extraction in total (``make check-wire-cap`` on f10). Picked as global route's
+  worst, these endpoints tend to be the ones whose nets global route overestimates,
+  so a per-layer fit that is right on the sum does not hold on them. How much of
+  each net's excess comes from the global routes' pin access on Metal2 or from
+  detours that the detailed router does not take has not been measured.
+* The clock reads 180 to 270 ps later at global route at both ends of a path,
+  and on these paths the launch is 10 to 85 ps later than the capture on top of
+  that, which global route counts as skew against the path.
+
+The slew bound took the differences on weak drivers out. On f9 (after two repair
+rounds) the worst difference was 1,417 ps and on f8 (no round kept, bound at 80%
+of the limit) 789 ps. On f10 it is 769 ps, with the 95th percentile at 439 ps
+against 472 ps on f8. The target of 200 ps stays missed.
