@@ -472,6 +472,62 @@ signal wire with the platform's 2.07 Ω/µm, about five times the fitted 0.44
 Ω/µm of Metal2 to Metal5 on f7, and this has not been changed or measured
 apart.
 
+Runs f9 and f10: where global route and sign-off part
+-----------------------------------------------------
+
+Run f9 (*Eleventh full pass*) is the first whole run whose repair stage kept its
+rounds. Its global route differs from sign-off by up to 1,417 ps, because the
+repair stage buffered the nets that global route had timed at 1.1 to 1.8 ns of
+slew. Run f10 (*Twelfth full pass*) repairs slew to half the limit from placement
+on, and no repair round was kept, so it shows the estimate's own error. Both
+were split into launch clock, data path and capture clock by
+``flow/trace_paths.tcl`` and ``scripts/compare_paths.py``, and each pass's
+record gives the tables::
+
+   f9:  FAIL: global route against sign-off: worst difference 1417 ps (limit 200 ps), mean 287 ps, 95th percentile 940 ps
+   f10: FAIL: global route against sign-off: worst difference 769 ps (limit 200 ps), mean 175 ps, 95th percentile 439 ps
+
+.. list-table:: Correlation targets on the last four whole runs
+   :header-rows: 1
+
+   * - Figure
+     - f7
+     - f8
+     - f9
+     - f10
+   * - Layer capacitance error, Metal2 to TopMetal1 (%)
+     - +3.2, -1.6, +1.3, +5.9, +10.1
+     - +1.4, -0.4, -1.6, +0.6, -0.4
+     - +0.6, +0.1, -1.1, +2.9, -0.7
+     - +0.5, -0.1, -3.2, -1.6, +3.4
+   * - Global route against sign-off, worst, 95th percentile, mean (ps)
+     - 658, 440, 179
+     - 789, 472, 186
+     - 1,417, 940, 287
+     - 769, 439, 175
+   * - Loss at placement, tree, global route (ps)
+     - 449, 329, 176
+     - 456, 319, 195
+     - 408, 261, 114
+     - 443, 295, 184
+   * - Margins (ns)
+     - 0.25, 0.15, 0
+     - 0.45, 0.35, 0.20
+     - 0.45, 0.35, 0.20
+     - 0.45, 0.35, 0.20
+
+On f10 the 41 traced endpoints lose on average 350 ps in the data path, 224 ps
+in the launch clock and 173 ps in the capture clock. On the worst paths at
+global route, the nets whose stage delay differs most carry 30 to 110% more
+load in the estimate than in the extraction, although each layer's total is
+within 3.4%, and the clock reads 180 to 270 ps later at global route, the launch
+10 to 85 ps more than the capture. The stage margins hold on f9 and f10; global
+route against sign-off does not. Four settings of the estimates have been run
+through a whole pass: the layer capacitance calibrated on f1 (f3, f5), the
+layer RC fitted on f3 with the slow-corner scale (f7), the refit on f7 (f8),
+and the slew bound from placement on (f10). None brought it within 200 ps, and
+the two parts above are not yet repaired.
+
 Not measured
 ------------
 
