@@ -221,3 +221,57 @@ The slew bound took the differences on weak drivers out. On f9 (after two repair
 rounds) the worst difference was 1,417 ps and on f8 (no round kept, bound at 80%
 of the limit) 789 ps. On f10 it is 769 ps, with the 95th percentile at 439 ps
 against 472 ps on f8. The target of 200 ps stays missed.
+
+Repair stage with buffering again (trial E10)
+---------------------------------------------
+
+Trial E10 ran the repair stage on r12's routes at four threads with two changes,
+both now in the flow (commit 5d94c01):
+
+* The setup repair buffers again. Every rebuffering cell in a run of three or more
+  is then removed and sizing repairs those paths again, as at placement
+  (``flow/rebuffer_chains.tcl``). Sizing alone cannot split the net of an
+  ``o21ai_1``, the kit's only ``o21ai``.
+* A scan register that the last extraction's electrical report names over the
+  capacitance limit takes the scan map's larger size (``sdfrbpq_2``, 600 fF). The
+  scan flip-flops are on the don't-use list, so that only the scan map places
+  them, and the resizer may not size them.
+
+Round 1 buffered 6 clock sinks, sized no register (r12 has no such net), repaired
+slew with 37 buffers, and the setup repair inserted 10 buffers and sized 13
+cells, with no rebuffering chain to remove. It changed 222 nets, routed to 0
+markers, and two antenna passes took the antenna nets from 117 to 13 and then 2::
+
+   eco: round 1 setup_slow -0.206 tns_slow -0.351 setup_fast 2.532 hold_slow 0.171 hold_fast 0.043 extract_time 92 markers 0 antenna_nets 2 antenna_passes {117 13} nets_changed 222 repair_time 71 route_time 936 antenna_time 1896
+
+.. list-table:: Round 1 on r12's routes, own extraction at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Round 0 (r12)
+     - e3, sizing only
+     - E10
+   * - Setup WNS, TNS
+     - -0.337, -0.588 ns
+     - -0.358, -0.441 ns
+     - -0.206, -0.351 ns
+   * - Hold, fast
+     - +0.017 ns
+     - +0.033 ns
+     - +0.043 ns
+   * - Antenna nets
+     - 103
+     - 4
+     - 2
+
+The worst path of E10's round 1 still ends on the angle unit's ``o21ai_1``, now
+at 84 fF and 1.28 ns of slew, just over the half-limit bound, so the next round's
+slew repair reaches it. The trial was stopped in its round 2, after that round's
+repairs (44 buffers, 8 cells sized, no chain) and before its route, to free the
+cores for the thirteenth pass. The register sizing has not been shown on a net
+that needs it, since r12 has none.
+
+The repair stage's rule also changed in commit 5d94c01: a round that routes
+without markers and keeps hold is kept when it leaves fewer antenna nets for at
+most 50 ps of setup WNS, since an antenna net fails sign-off whatever the
+slack. Under that rule e3's round 1 would have been kept.
