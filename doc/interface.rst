@@ -788,9 +788,10 @@ before any write of that cycle.
 Integration notes
 -----------------
 
-The hand-off views and every figure in this section come from run f7, a ``make
-signoff`` from a clean checkout of flow commit 1c965da with RTL 066fa75. That run
-does not sign the block off. Its open items are listed at the end of the section.
+The hand-off views and every figure in this section come from run f10, a ``make
+grt`` followed by ``make signoff`` from a clean checkout of flow commit cbebf4c
+with RTL 066fa75. That run does not sign the block off. Its open items are listed
+at the end of the section.
 
 Clocks
 ~~~~~~
@@ -798,11 +799,11 @@ Clocks
 ``clk_core`` comes from the baseband divider and enters as the divided clock
 itself on the west edge, 58.38 µm north of the southwest corner, on Metal3. It
 drives one ``sg13g2_buf_16`` at the root of the clock trunk, and its pin
-capacitance is 18.5 fF in the slow model of run f7. ``clk_fab`` enters on the
+capacitance is 18.5 fF in the slow model of run f10. ``clk_fab`` enters on the
 north edge, 801.12 µm east of the northwest corner, on Metal2, with a pin
-capacitance of 41.4 fF.
+capacitance of 40.9 fF.
 
-The table gives the core clock of run f7 on its extracted routes, with sign-off's
+The table gives the core clock of run f10 on its extracted routes, with sign-off's
 wire scale at each corner and without the OCV derate (``make clock-report``). The
 insertion delay is the latest arrival after the ``clk_core`` pin at any of the
 11,204 sinks, which are the flip-flop and SRAM clock pins, and the skew is the
@@ -824,41 +825,42 @@ constraints assume.
      - Port register spread, ``clk_core`` (ns)
      - Mean arrival, ``clk_fab`` (ns)
    * - Slow
-     - 2.441
-     - 2.014
-     - 0.427
-     - 2.250
+     - 2.482
+     - 1.995
+     - 0.487
+     - 2.244
      - 0.136
-     - 0.561
+     - 0.556
    * - Typical
-     - 1.590
-     - 1.319
-     - 0.271
-     - 1.469
-     - 0.078
-     - 0.355
+     - 1.603
+     - 1.309
+     - 0.294
+     - 1.465
+     - 0.110
+     - 0.351
    * - Fast
-     - 1.114
-     - 0.934
-     - 0.180
-     - 1.028
-     - 0.072
-     - 0.241
+     - 1.133
+     - 0.929
+     - 0.204
+     - 1.024
+     - 0.095
+     - 0.239
 
 Insertion delay and skew are within the specification's 2.7 ns and 0.6 ns at
-every corner. The latest sink at the slow corner is ``fit.angle_unit.x[15]``,
-whose leaf net also gives the clock slew miss listed at the end of this section.
+every corner. At the slow and typical corners the latest sink is
+``registers.result_bank_table[0].result_entry[10].entry[41]`` and the earliest is
+``ingress.previous_index[7]``.
 
 The FFT and the demodulator must be balanced so that their registers at these
-ports see ``clk_core`` at this block's mean arrival, which in run f7 is 2.250 ns
-after the ``clk_core`` pin at the slow corner, 1.469 ns at typical and 1.028 ns at
+ports see ``clk_core`` at this block's mean arrival, which in run f10 is 2.244 ns
+after the ``clk_core`` pin at the slow corner, 1.465 ns at typical and 1.024 ns at
 fast. A neighbour whose registers are clocked earlier or later than that loses
 the difference from its setup budget or from its hold margin. The fabric's
 registers are taken to be clocked at the mean arrival of ``clk_fab`` at the bridge
-in the same way, 0.561 ns after the ``clk_fab`` pin at the slow corner, and the
-bridge's port registers lie within 9 ps of it. The clock report does not cover
-``clk_fab``. Its tree in the Liberty model of run f7 reaches the registers 0.459
-to 0.496 ns after the pin at the slow corner, without the pin's driving cell.
+in the same way, 0.556 ns after the ``clk_fab`` pin at the slow corner, and the
+bridge's port registers lie within 5 ps of it. The clock report does not cover
+``clk_fab``. Its tree in the Liberty model of run f10 reaches the registers 0.454
+to 0.488 ns after the pin at the slow corner, without the pin's driving cell.
 
 Port timing
 ~~~~~~~~~~~
@@ -877,7 +879,7 @@ which is the mean with the 5% late derate, and a maximum output delay is the
 external delay less the late mean arrival. Every minimum delay takes the external
 path as zero, so a minimum input delay is the early mean arrival and a minimum
 output delay is its negative. Both modes drive every input with an
-``sg13g2_buf_4`` and load every output with 10 fF. The resolved delays of run f7
+``sg13g2_buf_4`` and load every output with 10 fF. The resolved delays of run f10
 are as follows, in ns.
 
 .. list-table::
@@ -893,81 +895,81 @@ are as follows, in ns.
    * - ``tone_valid``, ``tone_data``, ``tone_tag``
      - input, max
      - 3.0
-     - 5.3630
-     - 4.5422
-     - 4.0793
+     - 5.3562
+     - 4.5378
+     - 4.0756
    * - ``tone_ready``
      - output, max
      - 3.0
-     - 0.6370
-     - 1.4578
-     - 1.9207
+     - 0.6438
+     - 1.4622
+     - 1.9244
    * - ``res_ready``
      - input, max
      - 3.4
-     - 5.7630
-     - 4.9422
-     - 4.4793
+     - 5.7562
+     - 4.9378
+     - 4.4756
    * - ``res_valid``, ``res_data``
      - output, max
      - 3.4
-     - 1.0370
-     - 1.8578
-     - 2.3207
+     - 1.0438
+     - 1.8622
+     - 2.3244
    * - Fabric inputs and ``rst_fab_n``
      - input, max
      - 5.0
-     - 5.5894
-     - 5.3725
-     - 5.2534
+     - 5.5834
+     - 5.3689
+     - 5.2512
    * - Fabric outputs
      - output, max
      - 5.0
-     - 4.4106
-     - 4.6275
-     - 4.7466
+     - 4.4166
+     - 4.6311
+     - 4.7488
    * - ``rst_core_n``
      - input, max
      - 0
-     - 2.3630
-     - 1.5422
-     - 1.0793
+     - 2.3562
+     - 1.5378
+     - 1.0756
    * - ``scan_in`` in ``func``
      - input, max
      - 3.0
-     - 5.3630
-     - 4.5422
-     - 4.0793
+     - 5.3562
+     - 4.5378
+     - 4.0756
    * - ``scan_out`` in ``func``
      - output, max
      - 3.0
-     - 0.6370
-     - 1.4578
-     - 1.9207
+     - 0.6438
+     - 1.4622
+     - 1.9244
    * - ``scan_in`` and ``scan_en`` in ``shift``
      - input, max
      - 8.0
-     - 10.3630
-     - 9.5422
-     - 9.0793
+     - 10.3562
+     - 9.5378
+     - 9.0756
    * - ``scan_out`` in ``shift``
      - output, max
      - 8.0
-     - 5.6370
-     - 6.4578
-     - 6.9207
+     - 5.6438
+     - 6.4622
+     - 6.9244
    * - Every ``clk_core`` input
      - input, min
      - 0
-     - 2.1380
-     - 1.3954
-     - 0.9766
+     - 2.1318
+     - 1.3913
+     - 0.9732
    * - Every ``clk_fab`` input
      - input, min
      - 0
-     - 0.5333
-     - 0.3370
-     - 0.2293
+     - 0.5278
+     - 0.3337
+     - 0.2272
 
 In the ``shift`` mode the other ports keep their ``func`` delays against the 40 ns
 period, and the reset ports are held inactive. ``rst_core_n`` is bounded by a
@@ -975,7 +977,7 @@ maximum delay of 7.518 ns without clock latency and has no hold check, since it
 reaches only the reset synchronizer. The 8.0 ns on the scan ports is the tester's
 skew allowance, a fifth of the shift period.
 
-In run f7 every port meets its budget. The table gives the worst slack of the
+In run f10 every port meets its budget. The table gives the worst slack of the
 paths that start or end at each group, taken from the sign-off run's worst path
 to each endpoint, in the ``func`` mode unless it says otherwise.
 
@@ -987,41 +989,41 @@ to each endpoint, in the ``func`` mode unless it says otherwise.
      - Setup slack, slow (ns)
      - Hold slack, fast (ns)
    * - ``tone_valid``, ``tone_data``, ``tone_tag``
-     - 2.505
-     - 0.059
+     - 2.479
+     - 0.252
    * - ``tone_ready``
-     - 3.513
-     - 0.202
+     - 3.568
+     - 0.192
    * - ``res_ready``
-     - 0.215
-     - 0.166
+     - 0.362
+     - 0.203
    * - ``res_valid``, ``res_data``
-     - 2.454
-     - 0.274
+     - 2.482
+     - 0.233
    * - Fabric inputs
-     - 2.777
+     - 2.635
      - 0.122
    * - ``rst_fab_n``, recovery and removal
-     - 3.035
-     - 0.112
+     - 3.012
+     - 0.110
    * - Fabric outputs
-     - 3.894
+     - 3.937
      - 0.141
    * - ``rst_core_n``, recovery
-     - 4.597
+     - 4.574
      - not checked
    * - ``scan_in`` in ``func``
-     - 0.973
-     - 0.186
+     - 1.238
+     - 0.127
    * - ``scan_out`` in ``func``
-     - 2.220
-     - 0.340
+     - 2.242
+     - 0.309
    * - ``scan_in`` in ``shift``
-     - 28.691
-     - 0.186
+     - 28.949
+     - 0.127
    * - ``scan_out`` in ``shift``
-     - 29.702
-     - 0.340
+     - 29.724
+     - 0.309
 
 Pins
 ~~~~
@@ -1031,7 +1033,7 @@ west and east edges and on Metal2 on the north and south edges. The die is
 2,736.72 by 1,368.36 µm. The pin placer set the pins within their edge regions
 after global placement, following the placed logic, so the bits of most buses are
 not in index order. Your abutting neighbour must take every position from the LEF
-of the hand-off views. The table gives pin centres of run f7 in µm, counted
+of the hand-off views. The table gives pin centres of run f10 in µm, counted
 northward from the southwest corner on the west and east edges and eastward from
 the west edge on the north and south edges.
 
@@ -1155,8 +1157,8 @@ chip's share of the budget.
 
 The specification allows a static drop of 3% per rail, 36 mV at 1.20 V, shared
 between the block and the chip because their drops add. The static analysis of
-run f7 ran at the typical corner with the power of the workload bench run,
-64.36 mW in all and 4.18 mW of it in the SRAMs.
+run f10 ran at the typical corner with the power of the workload bench run,
+64.05 mW in all and 4.18 mW of it in the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -1167,24 +1169,24 @@ run f7 ran at the typical corner with the power of the workload bench run,
      - Share of 1.20 V
      - Left to the chip grid
    * - VDD
-     - 1.05 mV
-     - 0.088%
-     - 34.95 mV, 2.912%
+     - 0.99 mV
+     - 0.082%
+     - 35.01 mV, 2.918%
    * - VSS
-     - 1.01 mV
-     - 0.084%
-     - 34.99 mV, 2.916%
+     - 1.11 mV
+     - 0.093%
+     - 34.89 mV, 2.907%
 
 The activity comes from a bench run without cell delays, so glitch power is left
 out. The SRAMs are the kit's abstracts in this analysis, and the drop inside them
-is not included.
+is not included, so both drops are estimates.
 
 Routing blockages and free layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The LEF of the hand-off views obstructs Metal1 to TopMetal1 over the whole die.
 Inside the block, signals are routed on Metal2 to TopMetal1, and clock nets that
-feed other clock buffers on Metal4 to TopMetal1. Run f7 carries 35,893 µm of
+feed other clock buffers on Metal4 to TopMetal1. Run f10 carries 21,678 µm of
 signal and clock wire on TopMetal1 between the supply straps, so TopMetal1 is not
 free over the block either. TopMetal2 is the only layer that you may use over the
 block, and TopVia2 may land only on the VDD and VSS straps. Your wires reach the
@@ -1228,7 +1230,7 @@ after every core reset.
 
 After a core reset the ingress waits for tone -244 of symbol 0, and after either
 reset the bridge holds new accesses for a guard time. The cycle counts of both
-releases and of the guard are in *ULSYNC specification*, section Resets. In run f7
+releases and of the guard are in *ULSYNC specification*, section Resets. In run f10
 the bench runs ``core_reset`` and ``fab_reset`` pass on the RTL and on the
 synthesized and final netlists, the four-state simulation finds no control output
 unknown in or after reset, and the sign-off run meets ``rst_fab_n``'s recovery and
@@ -1239,7 +1241,7 @@ core reset synchronizer.
 Scan
 ~~~~
 
-All 11,306 flip-flops of run f7 are scan flip-flops on eight chains. The chains
+All 11,306 flip-flops of run f10 are scan flip-flops on eight chains. The chains
 were stitched in placement order after global placement and are balanced to
 within one register. No chain ends on a synchronizer first stage, and each
 ``scan_out`` port is driven by the last register of its chain through the port's
@@ -1267,20 +1269,20 @@ output buffer.
      - ``clk_core``
 
 The lockup latch (``scan_lockup_0``, an ``sg13g2_dllrq_1``) stands in chain 0
-between the last fabric register (``bridge.fabric_guard_count[3]``) and the first
-core register (``ingress.offset_data[27]``). It is open while ``clk_fab`` is low
+between the last fabric register (``bridge.fabric_guard_count[2]``) and the first
+core register (``ingress.lookup_data[26]``). It is open while ``clk_fab`` is low
 and its reset is tied inactive, so it holds the fabric register's bit through the
 next rising edge and adds no shift cycle.
 
 To shift, you set ``scan_mode`` and ``scan_en`` to 1, hold both resets high and
 pulse ``clk_core`` and ``clk_fab`` together, in phase, at 25 MHz. Every clock gate
 is then open and every SRAM enable is held low. A load or an unload takes 1,414
-shift cycles. In run f7 sign-off meets shift setup by 17.70 ns at the slow corner,
+shift cycles. In run f10 sign-off meets shift setup by 18.30 ns at the slow corner,
 on the path from the lockup latch into chain 0's core part, and shift hold by
-0.029 ns at the fast corner. The latch's own input meets hold by 0.116 ns at the
+0.017 ns at the fast corner. The latch's own input meets hold by 0.136 ns at the
 fast corner.
 
-The shift simulation of run f7 ran the final netlist in Icarus, with cell outputs
+The shift simulation of run f10 ran the final netlist in Icarus, with cell outputs
 delayed by 0.1 ns and without specify blocks. It shifted 1,926 cycles on both
 clocks, and every ``scan_out`` matched its ``scan_in`` delayed by the chain's
 length over 512 checked bits.
@@ -1329,13 +1331,13 @@ without the ports' driving cells, because the instantiating level drives the por
 itself. ``make check-views`` compares each model with the block's own timing at
 its corner, at the SDC's load of 10 fF, with and without the derate.
 
-At every corner of run f7 the models' setup, hold and clock-tree figures equal
+At every corner of run f10 the models' setup, hold and clock-tree figures equal
 the block's own nominal timing to within 0.1 ps, and their clock-to-output reads
 later than the block's own nominal arrival. The first table gives that difference
 in ps, the largest of each port group in the comparison's report. Each
 model's clock-to-output is one nominal figure, so your own cell derate must apply
-to those arcs. The clock-tree arcs of ``clk_core`` lie 53 ps below the clock
-report at the slow corner, 31 ps at typical and 19 ps at fast, because they
+to those arcs. The clock-tree arcs of ``clk_core`` lie about 54 ps below the clock
+report at the slow corner, 32 ps at typical and 18 ps at fast, because they
 leave out the driving cell.
 
 .. list-table::
@@ -1347,30 +1349,30 @@ leave out the driving cell.
      - Typical
      - Fast
    * - ``tone_ready``
-     - 37.6 to 37.7
-     - 24.6
-     - 16.3
+     - 38.9
+     - 25.3
+     - 16.8
    * - ``res_valid``, ``res_data``
-     - 40.4 to 46.9
-     - 26.4 to 29.9
-     - 17.3 to 19.3
+     - 37.5 to 47.0
+     - 24.7 to 30.1
+     - 16.4 to 19.4
    * - Fabric outputs
-     - 29.8 to 39.6
-     - 20.3 to 25.9
-     - 13.8 to 17.1
+     - 36.3 to 40.5
+     - 24.0 to 26.4
+     - 16.0 to 17.3
    * - ``scan_out``
-     - 42.1
-     - 27.2
-     - 17.7
+     - 38.2
+     - 25.1
+     - 16.5
 
 Against the block's derated timing the models are optimistic. The second table
-gives, for each group of ports and each corner of run f7, the model's worst figure
+gives, for each group of ports and each corner of run f10, the model's worst figure
 and the largest difference of the group, which is the model's figure less the
 block's own derated figure, in ns. The block's own derated figure is therefore the
 model's figure less this difference, and you must allow for it where you time the
-block by its model. At the slow corner that is up to 0.259 ns of setup
-(``res_ready``) and up to 0.165 ns of hold (``scan_in``), and at the fast corner up
-to 0.107 ns of setup and 0.073 ns of hold.
+block by its model. At the slow corner that is up to 0.246 ns of setup
+(``res_ready``) and up to 0.158 ns of hold (``tone_valid``), and at the fast corner
+up to 0.102 ns of setup and 0.070 ns of hold.
 
 .. list-table::
    :header-rows: 1
@@ -1386,188 +1388,188 @@ to 0.107 ns of setup and 0.073 ns of hold.
      - Fast, less own
    * - ``tone_valid``, ``tone_data``, ``tone_tag``
      - Setup
-     - -0.7079
-     - -0.1526
-     - -0.5499
-     - -0.0978
-     - -0.4454
-     - -0.0679
+     - -0.6673
+     - -0.1586
+     - -0.5314
+     - -0.1014
+     - -0.4380
+     - -0.0699
    * - ``tone_valid``, ``tone_data``, ``tone_tag``
      - Hold
-     - 1.6506
-     - -0.1526
-     - 1.1035
-     - -0.0978
-     - 0.8020
-     - -0.0679
+     - 1.2028
+     - -0.1576
+     - 0.8178
+     - -0.1008
+     - 0.5954
+     - -0.0697
    * - ``tone_ready``
      - Clock-to-output, late
-     - 2.9823
-     - -0.1118
-     - 1.9026
-     - -0.0715
-     - 1.3044
-     - -0.0492
+     - 2.9250
+     - -0.1079
+     - 1.8733
+     - -0.0696
+     - 1.2892
+     - -0.0482
    * - ``tone_ready``
      - Clock-to-output, early
-     - 2.9356
-     - +0.1849
-     - 1.8714
-     - +0.1185
-     - 1.2891
-     - +0.0807
+     - 2.8850
+     - +0.1832
+     - 1.8467
+     - +0.1177
+     - 1.2759
+     - +0.0804
    * - ``res_ready``
      - Setup
-     - 1.0809
-     - -0.2591
-     - 0.5252
-     - -0.1617
-     - 0.2310
-     - -0.1073
+     - 0.9535
+     - -0.2462
+     - 0.4646
+     - -0.1536
+     - 0.1927
+     - -0.1021
    * - ``res_ready``
      - Hold
-     - 1.3346
-     - -0.1443
-     - 0.9230
-     - -0.0933
-     - 0.6837
-     - -0.0650
+     - 1.2595
+     - -0.1423
+     - 0.8640
+     - -0.0917
+     - 0.6447
+     - -0.0634
    * - ``res_valid``, ``res_data``
      - Clock-to-output, late
-     - 3.6128
-     - -0.1383
-     - 2.2828
-     - -0.0866
-     - 1.5369
-     - -0.0587
+     - 3.5818
+     - -0.1342
+     - 2.2575
+     - -0.0837
+     - 1.5123
+     - -0.0567
    * - ``res_valid``, ``res_data``
      - Clock-to-output, early
-     - 3.0597
-     - +0.2194
-     - 1.9676
-     - +0.1397
-     - 1.3668
-     - +0.0938
+     - 3.0005
+     - +0.2197
+     - 1.9175
+     - +0.1392
+     - 1.3198
+     - +0.0928
    * - Fabric inputs
      - Setup
-     - 1.3057
-     - -0.0944
-     - 0.7781
-     - -0.0588
-     - 0.4870
-     - -0.0388
+     - 1.4523
+     - -0.1003
+     - 0.8567
+     - -0.0619
+     - 0.5278
+     - -0.0404
    * - Fabric inputs
      - Hold
-     - -0.0032
-     - -0.0629
-     - 0.0117
-     - -0.0393
-     - 0.0169
-     - -0.0264
+     - -0.0097
+     - -0.0625
+     - 0.0083
+     - -0.0389
+     - 0.0157
+     - -0.0260
    * - ``rst_fab_n``
      - Setup
-     - 1.0500
-     - -0.0816
-     - 0.6197
-     - -0.0511
-     - 0.3693
-     - -0.0334
+     - 1.0779
+     - -0.0826
+     - 0.6362
+     - -0.0518
+     - 0.3787
+     - -0.0339
    * - ``rst_fab_n``
      - Hold
-     - -0.0240
-     - -0.0356
-     - 0.0137
-     - -0.0229
-     - 0.0304
-     - -0.0157
+     - -0.0213
+     - -0.0349
+     - 0.0146
+     - -0.0224
+     - 0.0307
+     - -0.0154
    * - Fabric outputs
      - Clock-to-output, late
-     - 1.2670
-     - -0.0458
-     - 0.7958
-     - -0.0266
-     - 0.5355
-     - -0.0164
+     - 1.2192
+     - -0.0296
+     - 0.7679
+     - -0.0176
+     - 0.5190
+     - -0.0110
    * - Fabric outputs
      - Clock-to-output, early
-     - 0.9939
-     - +0.1001
-     - 0.6278
-     - +0.0638
-     - 0.4267
-     - +0.0426
+     - 0.9822
+     - +0.0965
+     - 0.6229
+     - +0.0618
+     - 0.4248
+     - +0.0413
    * - ``rst_core_n``
      - Setup
-     - -1.5710
-     - -0.1164
-     - -1.0667
-     - -0.0760
-     - -0.7832
-     - -0.0535
+     - -1.5437
+     - -0.1174
+     - -1.0535
+     - -0.0766
+     - -0.7773
+     - -0.0539
    * - ``scan_in``
      - Setup
-     - 0.6523
-     - -0.1652
-     - 0.3638
-     - -0.1048
-     - 0.2083
-     - -0.0728
+     - 0.4108
+     - -0.1535
+     - 0.2251
+     - -0.0983
+     - 0.1271
+     - -0.0692
    * - ``scan_in``
      - Hold
-     - 1.3497
-     - -0.1652
-     - 0.9167
-     - -0.1048
-     - 0.6657
-     - -0.0728
+     - 1.4025
+     - -0.1535
+     - 0.9736
+     - -0.0983
+     - 0.7154
+     - -0.0692
    * - ``scan_out``
      - Clock-to-output, late
-     - 4.2121
-     - -0.1735
-     - 2.6206
-     - -0.1063
-     - 1.7171
-     - -0.0693
+     - 4.1844
+     - -0.1731
+     - 2.7154
+     - -0.1129
+     - 1.8699
+     - -0.0782
    * - ``scan_out``
      - Clock-to-output, early
-     - 3.4119
-     - +0.2442
-     - 2.1340
-     - +0.1534
-     - 1.4344
-     - +0.1008
+     - 3.2443
+     - +0.2428
+     - 2.0442
+     - +0.1581
+     - 1.3971
+     - +0.1084
    * - ``clk_core``
      - Clock tree, latest
-     - 2.3879
-     - -0.1194
-     - 1.5588
-     - -0.0779
-     - 1.0954
-     - -0.0548
+     - 2.4285
+     - -0.1214
+     - 1.5714
+     - -0.0786
+     - 1.1146
+     - -0.0557
    * - ``clk_core``
      - Clock tree, earliest
-     - 1.9607
-     - +0.0987
-     - 1.2875
-     - +0.0658
-     - 0.9153
-     - +0.0465
+     - 1.9418
+     - +0.0979
+     - 1.2778
+     - +0.0654
+     - 0.9107
+     - +0.0462
    * - ``clk_fab``
      - Clock tree, latest
-     - 0.4960
-     - -0.0248
-     - 0.3250
-     - -0.0162
-     - 0.2249
-     - -0.0112
+     - 0.4884
+     - -0.0244
+     - 0.3204
+     - -0.0160
+     - 0.2224
+     - -0.0111
    * - ``clk_fab``
      - Clock tree, earliest
-     - 0.4585
-     - +0.0241
-     - 0.2962
-     - +0.0158
-     - 0.2073
-     - +0.0108
+     - 0.4543
+     - +0.0240
+     - 0.2924
+     - +0.0156
+     - 0.2047
+     - +0.0107
 
 The model also keeps a hold check of ``scan_in[0]`` against ``clk_fab``, whose
 path the ``func`` constraints bound for setup and exempt from hold as a crossing.
@@ -1575,7 +1577,7 @@ path the ``func`` constraints bound for setup and exempt from hold as a crossing
 Open sign-off items
 ~~~~~~~~~~~~~~~~~~~
 
-The sign-off command ends run f7 with ``SIGNOFF FAIL`` and 25 checks passing.
+The sign-off command ends run f10 with ``SIGNOFF FAIL`` and 25 checks passing.
 Its electrical check failed only on a listed open item that had no miss left, and
 that entry has been removed. The following items remain open.
 
@@ -1587,45 +1589,42 @@ that entry has been removed. The following items remain open.
      - Figure
      - What it means for you
    * - Setup (``ulsync:slack``)
-     - Run f7 misses setup in ``func`` at the slow corner by 0.707 ns on 23 of
-       23,227 endpoints, 4.206 ns in all, from ``fit.angle_unit.exponent[0]`` to
-       ``fit.angle_unit.x[15]``. Setup is met by 1.681 ns at typical and by
-       2.487 ns at fast, and hold is met in both modes at every corner by
-       0.029 ns or more.
+     - Run f10 misses setup in ``func`` at the slow corner by 0.337 ns on 5 of
+       23,227 endpoints, 0.588 ns in all, from ``fit.angle_unit.exponent[2]`` to
+       ``fit.angle_unit.x[15]``. Setup is met by 1.754 ns at typical and by
+       2.535 ns at fast, and hold is met in both modes at every corner by
+       0.017 ns or more.
      - The block does not yet run at 133 MHz at the slow corner. No port path
        fails.
    * - Antennas (``ulsync:antenna``)
-     - In run f7, 89 nets break the antenna ratio after detailed routing, up to
-       339.00 against 200 on Metal3 at
-       ``buffers.bank[1].symbol[1].data_pin[1][20]``.
+     - In run f10, 103 nets break the antenna ratio after detailed routing, up
+       to 432.47 against 200 on Metal3 at the input of ``place21878``, a
+       placement buffer.
      - The GDS carries these violations.
    * - Clock slew (``ulsync:clocks``)
-     - In run f7, six register clock pins exceed 150 ps of slew at the typical
-       corner in both modes, up to 241.14 ps at ``fit.angle_unit.x[15]`` on a
-       leaf net of 266 fF.
+     - In run f10, six register clock pins exceed 150 ps of slew at the typical
+       corner in both modes, up to 231.69 ps at ``fit.angle_unit.y[7]``.
      - Inside the block only.
-   * - Wire capacitance (``wire_cap``)
-     - The fitted estimate of TopMetal1 is 4.76 pF against 4.33 pF extracted in
-       run f7, 10.1% high against a limit of 10%. Metal2 to Metal5 lie within 6%.
-     - The flow's estimates only, since sign-off uses the extraction.
    * - Slack correlation (``slack_correlation``)
-     - In run f7, global-route slack differs from sign-off by 658 ps at worst
-       and 440 ps at the 95th percentile, against 200 ps.
-     - The flow's estimates only.
-   * - Stage margins (``stage_margins``)
-     - The 95th-percentile slack loss to sign-off in run f7 is 449 ps at
-       placement against a margin of 0.25 ns, 329 ps after the clock tree
-       against 0.15 ns and 176 ps at global route against 0 ns.
+     - In run f10, global-route slack differs from sign-off by 769 ps at worst
+       and 439 ps at the 95th percentile, against 200 ps, with a mean of
+       175 ps.
      - The flow's estimates only.
    * - Second fit pass (``pass2_gain``)
-     - Not a figure of run f7. In the reference model's channel study, pass 2
+     - Not a figure of run f10. In the reference model's channel study, pass 2
        is better than pass 1 in 0 of 33 timing cells and worse in 6, and better
        in 2 of 33 CFO cells.
      - The results follow the specification bit for bit, but the second pass
        does not refine them measurably, as *ULSYNC specification*, section
        Pass 2 against pass 1, explains.
 
-Run f7 did not measure the following:
+Run f10 meets the flow's other correlation targets. The wire capacitance
+estimated before routing lies within 3.4% of extraction on every layer from
+Metal2 to TopMetal1, and the 95th-percentile slack loss to sign-off is 443 ps at
+placement, 295 ps after the clock tree and 184 ps at global route, against stage
+margins of 0.45, 0.35 and 0.20 ns.
+
+Run f10 did not measure the following:
 
 * the timing of the block together with the FFT, the demodulator and the fabric
   at the chip level,
