@@ -516,6 +516,11 @@ record gives the tables::
      - 0.45, 0.35, 0.20
      - 0.45, 0.35, 0.20
 
+Run f11 (*Twelfth full pass*, section Thirteenth pass), with two kept repair
+rounds on f10's routes, reads -0.5, +0.9, -2.4, +0.5 and +2.9% on the layers,
+768, 455 and 181 ps for global route against sign-off, and losses of 476, 278
+and 234 ps, so placement and global route exceed their margins there.
+
 On f10 the 41 traced endpoints lose on average 350 ps in the data path, 224 ps
 in the launch clock and 173 ps in the capture clock. On the worst paths at
 global route, the nets whose stage delay differs most carry 30 to 110% more

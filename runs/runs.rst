@@ -1084,6 +1084,33 @@ global route. Hold is at the fast corner.
      -
      - 0
      - round 1, own extraction; 2 antenna nets; 0 open nets; stopped in round 2 before its route
+   * - p30, c17, g17, r13
+     - 066fa75
+     - placement to detailed route (thirteenth pass, make route and then make signoff from a clean checkout of 5d94c01)
+     - -0.337
+     - -0.588
+     - +0.017
+     - 0
+     - 0
+     - same figures as p29 to r12 at every stage; 103 antenna nets; 3,070 s to detailed route
+   * - e4
+     - 066fa75
+     - repair stage, rounds 1 and 2 kept
+     - -0.199
+     - -0.199
+     - +0.032
+     -
+     - 0
+     - own extraction; round 1 -0.206/-0.351 as E10; 0 antenna nets; 0 open nets; 2,238 s
+   * - f11
+     - 066fa75
+     - final, views, own checks and whole sign-off
+     - -0.199
+     - -0.199
+     - +0.032
+     -
+     - 0
+     - sign-off figures; 25 checks pass; 0 antenna nets, 0 clock pins over the limit; slack 1 endpoint and electrical 1 pin (325.8 fF) open; about 122 min in all
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -1093,4 +1120,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``eleventh_pass.rst`` (p28, c15, g15, r11, e2, f9, the trace of global route against sign-off on f9 and trial L1), ``twelfth_pass.rst`` (p29, c16, g16, r12, e3, f10, the trace on f10 and trial E10), ``correlation.rst`` (correlation of the estimates with sign-off on f7).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``eleventh_pass.rst`` (p28, c15, g15, r11, e2, f9, the trace of global route against sign-off on f9 and trial L1), ``twelfth_pass.rst`` (p29, c16, g16, r12, e3, f10, the trace on f10, trial E10, and the thirteenth pass p30 to f11), ``correlation.rst`` (correlation of the estimates with sign-off on f7).

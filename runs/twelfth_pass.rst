@@ -275,3 +275,91 @@ The repair stage's rule also changed in commit 5d94c01: a round that routes
 without markers and keeps hold is kept when it leaves fewer antenna nets for at
 most 50 ps of setup WNS, since an antenna net fails sign-off whatever the
 slack. Under that rule e3's round 1 would have been kept.
+
+Thirteenth pass (runs p30, c17, g17, r13, e4 and f11)
+-----------------------------------------------------
+
+The thirteenth pass ran from a clean checkout of commit 5d94c01 (RTL 066fa75)
+with an empty ``build/``, at the pinned thread counts: ``make route`` first,
+while trial E10 was running, and then ``make signoff`` in the same checkout,
+which reused the stages up to detailed route by their inputs' content. The
+stages up to detailed route gave the twelfth pass's figures (placement +0.06 ns,
+tree -0.16 ns, global route -0.39 ns, detailed route -0.337 ns with 103
+antenna nets) in 3,070 s. The repair stage's round 1 gave E10's figures, and
+round 2 was kept too::
+
+   eco: round 1 setup_slow -0.206 tns_slow -0.351 setup_fast 2.532 hold_slow 0.171 hold_fast 0.043 extract_time 81 markers 0 antenna_nets 2 antenna_passes {117 13} nets_changed 222 repair_time 59 route_time 340 antenna_time 768
+   eco: round 2 setup_slow -0.199 tns_slow -0.199 setup_fast 2.535 hold_slow 0.166 hold_fast 0.032 extract_time 89 markers 0 antenna_nets 0 antenna_passes {11 0} nets_changed 108 repair_time 64 route_time 365 antenna_time 353
+
+The repair stage took 2,238 s. The pass took about 122 minutes in all, 3,070 s
+to detailed route and 71 minutes from there through the sign-off run (982 s)::
+
+   SIGNOFF FAIL ulsync (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``antenna`` and ``clocks`` fail only because their pending rows name nothing
+that fails. The rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f9
+     - f10
+     - f11
+   * - Setup, ``func``, slow
+     - -0.206 ns, 3 endpoints
+     - -0.337 ns, 5 endpoints
+     - -0.199 ns, 1 endpoint
+   * - Hold, lowest
+     - +0.039 ns
+     - +0.017 ns
+     - +0.032 ns
+   * - Antenna nets
+     - 0
+     - 103
+     - 0
+   * - Clock pins over 150 ps at typical
+     - 0
+     - 6
+     - 0 (worst 131.9 ps)
+   * - Electrical
+     - 1 pin, 339.1 fF
+     - none
+     - 1 pin: ``fanout31008`` (``buf_1``) drives 325.8 fF at slow (limit 300 fF)
+   * - Power
+     - 63.986 mW
+     - 64.049 mW
+     - 64.029 mW
+   * - Static IR drop, VDD and VSS
+     - 0.092% worst rail
+     - 0.082%, 0.093%
+     - 0.083%, 0.093%
+   * - Clock insertion and skew, slow
+     - 2.533, 0.530 ns
+     - 2.482, 0.487 ns
+     - 2.488, 0.475 ns
+   * - Wire capacitance, Metal2 to TopMetal1
+     - +0.6, +0.1, -1.1, +2.9, -0.7%
+     - +0.5, -0.1, -3.2, -1.6, +3.4%
+     - -0.5, +0.9, -2.4, +0.5, +2.9%
+   * - Global route against sign-off
+     - 1,417, 940, 287 ps
+     - 769, 439, 175 ps
+     - 768, 455, 181 ps
+   * - 95th-percentile loss against margin (placement, tree, global route)
+     - 408/450, 261/350, 114/200 ps
+     - 443/450, 295/350, 184/200 ps
+     - 476/450, 278/350, 234/200 ps
+
+The one failing endpoint is the angle unit's ``x[15]``, from ``exponent[0]``. Its
+last stage is still the ``o21ai_1`` that drives 84 fF to the register in 1.13 ns
+(1.29 ns of slew) on the round's own extraction. That is over half the slew
+limit, yet round 2's slew repair, which found 32 slew violations, left it. Why
+it was left has not been traced.
+The new electrical miss is a ``buf_1`` that round 2's fanout repair inserted on
+its Steiner estimate. The round's own extraction named it (330 fF), but there
+was no later round to repair it. No scan register was over the limit, so the
+register sizing did not act. The placement and global-route losses now exceed
+their margins by 26 and 34 ps, although f10's were within them. The cause has
+not been traced, and the margins were not changed. Every other own check passes.
+The layout picture is ``thirteenth_pass.png``.

@@ -11,59 +11,54 @@ buffers and one 256x32 reference store.
 The block is **not signed off**. The RTL was frozen at commit 04b6c82 with the
 outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed since
 (specification, section Changes after the freeze) for setup misses and so that
-each register value is held once (RTL 066fa75). The state of record is run f10
-of the twelfth pass (`runs/twelfth_pass.rst`): `make grt` and then `make signoff`
-from a clean checkout of commit cbebf4c, RTL 066fa75, through every stage and
-the repair stage to the GDS and the views, with the own checks and the whole
-sign-off run recorded in both modes at every corner (93 minutes). The sign-off
-run ends `SIGNOFF FAIL` with 25 checks passing, `rtl`, `equiv`, `gatesim`, `lvs`,
-`drc`, `ir` and `routing` among them, and `electrical` failing only because its
-pending row names nothing that fails. Open are setup (-0.337 ns at the slow
-corner on 5 endpoints in the angle unit), 103 antenna nets and six register
-clock pins with up to 232 ps of slew at typical. The repair stage's round,
-which took the antenna nets to 4 and would have buffered those clock pins, lost
-21 ps of setup and was not kept. The run before it, f9 of the eleventh pass
-(`runs/eleventh_pass.rst`, commit 03aa0c1), kept two rounds and read -0.206 ns,
-0 antenna nets and no clock pin over the limit, with one register driving
-339 fF. The clock's insertion delay and skew are within the specification at
-every corner (2.482 ns and 0.487 ns at slow on f10). The layer RC lies within
-3.4% of the extraction on every layer from Metal2 to TopMetal1, and every
-stage's slack loss is within its margin, but global-route slack still differs
-from sign-off by up to 769 ps. Each miss stands in `signoff/pending` with its
-figure. The flat block has one level, so flat timing across a hierarchy does not
-apply.
+each register value is held once (RTL 066fa75). The state of record is run f11
+of the thirteenth pass (`runs/twelfth_pass.rst`, section Thirteenth pass):
+`make route` and then `make signoff` from a clean checkout of commit 5d94c01,
+RTL 066fa75, through every stage and two kept rounds of the repair stage to the
+GDS and the views, with the own checks and the whole sign-off run recorded in
+both modes at every corner (about 122 minutes). The sign-off run ends
+`SIGNOFF FAIL` with 25 checks passing, `rtl`, `equiv`, `gatesim`, `lvs`, `drc`,
+`ir` and `routing` among them, and `antenna` and `clocks` failing
+only because their pending rows name nothing that fails. Two items stay open:
+setup misses by 0.199 ns at the slow corner on one endpoint in the angle unit,
+and one repair buffer drives 325.8 fF against 300 fF. No net breaks the antenna
+ratio, and no clock pin has over 150 ps of slew at typical. The clock's
+insertion delay and skew are within the specification at every corner (2.488 ns
+and 0.475 ns at slow). The layer RC lies within 2.9% of the extraction on every
+layer from Metal2 to TopMetal1. Global-route slack still differs from sign-off
+by up to 768 ps, and placement and global route lose 26 and 34 ps more than
+their margins. Each miss stands in `signoff/pending` with its figure. The flat
+block has one level, so flat timing across a hierarchy does not apply.
 
-Since f10, the repair stage buffers in its setup repair and removes the chains
-of three or more rebuffering cells, as placement does, sizes up a scan register
-whose extracted load breaks the limit, and keeps a round that leaves fewer
-antenna nets for at most 50 ps of setup (commit 5d94c01). On f10's routes that
-stage's round 1 read -0.206 ns with 2 antenna nets (trial E10). No whole run has
-been made with it. Earlier passes are recorded in `runs/`: the seventh pass
-found 246 unclocked lane registers with `equiv`, and the eighth pass's detailed
-routing stalled over the LTF buffer array, where the global router had laid
-TopMetal1 across the SRAMs at twice the density that its tracks allow
-(`runs/eighth_pass.rst`, trial T10).
+The integration notes (*ULSYNC interface*, section Integration notes) carry the
+figures of run f10 of the twelfth pass (commit cbebf4c), the detailed route
+without a kept repair round, whose sign-off read -0.337 ns, 103 antenna nets and
+six clock pins over the limit. No release run has been made. Earlier passes are
+recorded in `runs/`: the seventh pass found 246 unclocked lane registers with
+`equiv`, and the eighth pass's detailed routing stalled over the LTF buffer
+array, where the global router had laid TopMetal1 across the SRAMs at twice the
+density that its tracks allow (`runs/eighth_pass.rst`, trial T10).
 
-![Routed layout of run f10](runs/twelfth_pass.png)
+![Routed layout of run f11](runs/thirteenth_pass.png)
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run`, `test=workload`, run f10 |
-| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass | `signoff run`, run f10 |
-| Coverage of lines and branches | 90% | 99.33% of lines, 98.94% of branches | `signoff run`, run f10 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run`, run f10 |
-| Starting utilization | 52% | 52.41% on RTL 066fa75; die 2,736.72 x 1,368.36 µm | `make check-utilization`, run f10 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.06 ns, TNS 0 | `make place`, run p29 |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.482 ns, 0.487 ns extracted; typical 1.603 and 0.294 ns, fast 1.133 and 0.204 ns | `make clock-report`, run f10 |
-| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -0.337 ns at the slow corner, 5 endpoints (-0.206 ns in run f9); hold met in both modes at every corner (+0.017 ns) | `signoff run`, run f10 |
-| Static IR drop | 3% per rail | 0.082% on VDD, 0.093% on VSS, with ideal supplies on the TopMetal1 pins | `signoff run`, run f10 |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | met: Metal2 +0.5%, Metal3 -0.1%, Metal4 -3.2%, Metal5 -1.6%, TopMetal1 +3.4% (2.62 against 2.54 pF) | `make check-wire-cap`, run f10 |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 769 ps worst, 439 ps at the 95th percentile, mean 175 ps | `make check-slack`, run f10 |
+| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run`, `test=workload`, run f11 |
+| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass | `signoff run`, run f11 |
+| Coverage of lines and branches | 90% | 99.33% of lines, 98.94% of branches | `signoff run`, run f11 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run`, run f11 |
+| Starting utilization | 52% | 52.41% on RTL 066fa75; die 2,736.72 x 1,368.36 µm | `make check-utilization`, run f11 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.06 ns, TNS 0 | `make place`, run p30 |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.488 ns, 0.475 ns extracted; typical 1.607 and 0.282 ns, fast 1.141 and 0.198 ns | `make clock-report`, run f11 |
+| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -0.199 ns at the slow corner, 1 endpoint; hold met in both modes at every corner (+0.032 ns) | `signoff run`, run f11 |
+| Static IR drop | 3% per rail | 0.083% on VDD, 0.093% on VSS, with ideal supplies on the TopMetal1 pins | `signoff run`, run f11 |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | met: Metal2 -0.5%, Metal3 +0.9%, Metal4 -2.4%, Metal5 +0.5%, TopMetal1 +2.9% (3.77 against 3.67 pF) | `make check-wire-cap`, run f11 |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 768 ps worst, 455 ps at the 95th percentile, mean 181 ps | `make check-slack`, run f11 |
 | Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 148,744 cells, 11,306 flip-flops on RTL 066fa75 | `make synth`, run f7 |
 
-Figures come from run f10 (RTL 066fa75, flow commit cbebf4c) unless they name another run. Each names its run, and the records in
+Figures come from run f11 (RTL 066fa75, flow commit 5d94c01) unless they name another run. Each names its run, and the records in
 `runs/` say which flow made it. The cell count is more than twice the
 plan's estimate. The result tables, allocation tables and coarse sums that the
 architecture keeps in flip-flops (11,301 scan registers), and 29 real multipliers
@@ -84,7 +79,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes. The stages run at pinned thread counts: four up to placement, eight for the tree, global route and final stage, and twelve for detailed routing |
 | `make eco` | Repair stage on the extracted detailed routes, into `build/eco`, which `make final` reads. Each round buffers clock sinks with a slow edge, sizes up scan registers over the capacitance limit, repairs slew to half the limit, setup (with the chains of three or more rebuffering cells taken out again) and hold on the last extraction, routes the block again with up to two antenna passes, and is extracted, checked for opens and timed in a session of its own. A round is kept if it keeps hold and gains setup, or leaves fewer antenna nets for at most 50 ps of setup; at most two rounds, at the route stage's twelve threads |
-| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); 93 minutes from a clean checkout with the repair stage when no round is kept (run f10), 146 minutes with two rounds (run f9). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
+| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 122 minutes from a clean checkout with two repair rounds (run f11), 93 minutes when no round is kept (run f10). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
@@ -105,27 +100,17 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
 
 ## Open items
 
-- Setup misses by 0.337 ns at the slow corner in run f10 (5 endpoints, TNS
-  -0.588 ns), on the angle unit's iteration to `x[15]`, whose last stage is an
-  `o21ai_1` driving 84 fF of routed wire in 1.13 ns. The kit has no larger `o21ai`.
-  With two repair rounds, run f9 read -0.206 ns on the same path. The repair
-  stage's setup repair now buffers and takes chains of rebuffering cells out
-  again; on f10's routes its round 1 read -0.206 ns (trial E10). No whole run
-  has been made with it.
-- 103 nets break the antenna ratio on the detailed routes of run f10 (up to 432
-  on Metal3), though the repair on the global routes left none. On the global
-  routes r9's 89 such nets reached a median 0.35 of the limit (trial N1), so they
-  are repaired on the detailed routes. The repair stage's round 1 left 4 in f10,
-  but lost 21 ps of setup and was not kept under the rule of that commit; run
-  f9's two rounds left none. The stage now keeps such a round.
-- Six register clock pins have up to 232 ps of slew at typical in run f10
-  (limit 150 ps), the worst at `fit.angle_unit.y[7]`. The repair stage buffers
-  them in its round 1, which f10 did not keep; f9 had none.
-- In run f9, `buffers.capture[0][136]` drove 339 fF (limit 300 fF) on a route
-  that detours round the west edge of two LTF buffers. The resizer did not see
-  the detour on its Steiner estimate and may not size the register, a scan
-  flip-flop on the don't-use list. The repair stage now gives such a register
-  the scan map's larger size (600 fF). f10's route has no such net.
+- Setup misses by 0.199 ns at the slow corner in run f11 on one endpoint, the
+  angle unit's iteration from `exponent[0]` to `x[15]`, whose last stage is an
+  `o21ai_1` driving 84 fF of routed wire in 1.13 ns (1.29 ns of slew). The kit
+  has no larger `o21ai`. The repair stage's slew repair works to half the limit
+  (1.25 ns) and left that net in its round 2, for a reason not traced.
+- `electrical` fails on one pin in run f11: `fanout31008`, a `buf_1` that the
+  repair stage's round 2 inserted on its Steiner estimate, drives 325.8 fF at
+  the slow corner (limit 300 fF). The round's own extraction named it, and no
+  later round ran. In run f9 a scan register drove 339 fF on a route that
+  detours round two LTF buffers. The repair stage now gives such a register the
+  scan map's larger size, which f11 did not need.
 - Any detailed routing of a routed database rewires every net, 91,607 on run
   r9's routes. Where the router keeps a wire of the trunk's double-width rule,
   it writes some of its segments as single points, which cut `clk_core` at its
@@ -134,13 +119,15 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   does. The stage destroys those nets' wires before each route, which left
   no open net on r9 (trial W1) and in every round since. The cause inside the
   router is not traced.
-- Global-route slack differs from sign-off by up to 769 ps (95th percentile
-  439 ps, run f10), against 200 ps. On the worst paths the estimate gives the
-  slowest nets 30 to 110% more load than the extraction, although every layer's
-  total is within 3.4%, and the clock 180 to 270 ps more delay
-  (`runs/twelfth_pass.rst`). Every stage's 95th-percentile loss is within its
-  margin on f9 and f10 (443, 295 and 184 ps against 0.45, 0.35 and 0.20 ns on
-  f10).
+- Global-route slack differs from sign-off by up to 768 ps (95th percentile
+  455 ps, run f11), against 200 ps. On run f10's worst paths the estimate gives
+  the slowest nets 30 to 110% more load than the extraction, although every
+  layer's total is within 3.4%, and the clock 180 to 270 ps more delay
+  (`runs/twelfth_pass.rst`). Four settings of the estimates have been run
+  through a whole pass without meeting the target (`runs/correlation.rst`).
+- In run f11, placement loses 476 ps and global route 234 ps at the 95th
+  percentile, against margins of 0.45 and 0.20 ns; the tree loses 278 ps
+  against 0.35 ns. Run f10 met all three. The cause has not been traced.
 - Placement and the tree estimate signal wire with the platform's 2.07 Ω/µm,
   about five times the fitted resistance of Metal2 to Metal5 (0.44 Ω/µm, run
   f7). The capacitance, 0.173 fF/µm, matches the fit.
