@@ -19,6 +19,7 @@ module ctrl_regs (
   output logic [1:0]   bank_busy,
   output logic [575:0] rx_alloc,
   output logic [4:0]   rx_num_users,
+  output logic [4:0]   bind_num_users,
   input  logic         bind_valid,
   input  logic         bind_bank,
   input  logic         overrun,
@@ -269,6 +270,7 @@ module ctrl_regs (
 
   // Clamp the user count at bind
   assign bind_users = (num_users > 5'd18) ? 5'd18 : num_users;
+  assign bind_num_users = bind_users;
 
   // Bound tables, copied at bind
   for (genvar b = 0; b < 2; b++) begin : bound_bank

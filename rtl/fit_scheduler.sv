@@ -57,7 +57,8 @@ module fit_scheduler #(
     TIMING,
     TIMING_WAIT,
     CFO_WAIT,
-    FINISH
+    FINISH,
+    RESULT
   } state_t;
 
   typedef enum logic [2:0] {
@@ -87,6 +88,7 @@ module fit_scheduler #(
   logic               [4:0] segments;
   logic               [5:0] segment_total;
   logic                     fifo_room;
+  logic                     result_write;
   logic                     user_start;
   logic                     second_start;
   logic                     pass_start;
@@ -211,8 +213,13 @@ module fit_scheduler #(
   end
 
   // Start a user only while the FIFO has room for its result
-  // The previous user's result is counted while its pulse is still on the way into the FIFO.
-  assign fifo_room = !stream_en || ({1'b0, fifo_count} + {3'd0, result_valid}) < 4'd4;
+  // The previous user's result has been written, and counted, before the next user can start.
+  assign fifo_room = !stream_en || (fifo_count < 3'd4);
+
+  // Write a result once the FIFO has room for it, or while STREAM_EN is 0
+  // The write and the push happen in one cycle under one STREAM_EN, so a user started under
+  // STREAM_EN 0 waits here if STREAM_EN has been set and the FIFO is full.
+  assign result_write = (state == RESULT) && fifo_room;
 
   // Start a pass
   // The ramp product is ready nine cycles after the timing angle and the CFO angle after ten, so
@@ -281,9 +288,14 @@ module fit_scheduler #(
             second_pass <= 1'b1;
             group_cycle <= '0;
             state <= ISSUE;
-          end else if (cordic_done && user + 5'd1 == user_count) begin
-            state <= FINISH;
           end else if (cordic_done) begin
+            state <= RESULT;
+          end
+        end
+        RESULT: begin
+          if (result_write && user + 5'd1 == user_count) begin
+            state <= FINISH;
+          end else if (result_write) begin
             user <= user + 5'd1;
             state <= READY;
           end
@@ -573,11 +585,9 @@ module fit_scheduler #(
   // Report each user and the end of the bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
       fit_done <= 1'b0;
       fit_done_bank <= 1'b0;
     end else begin
-      result_valid <= (state == CFO_WAIT) && cordic_done && second_pass;
       fit_done <= (state == FINISH);
       if (state == FINISH) begin
         fit_done_bank <= fit_bank;
@@ -591,6 +601,8 @@ module fit_scheduler #(
                       cfo_phase + cordic_angle, ramp};
     end
   end
+
+  assign result_valid = result_write;
 
   // Take the bank and user from their fields of the result
   assign result_bank = result_data[59];

@@ -38,6 +38,9 @@ module result_port (
   assign head_from_input = push & (pop | !res_valid) & (buffer_count == 2'd0);
   assign buffer_write = push & !head_from_input & ((buffer_count != 2'(BUFFER_DEPTH)) | head_from_buffer);
 
+  // The scheduler writes a result only while the FIFO has room or STREAM_EN is 0
+  push_taken: assert property (@(posedge clk) disable iff (!rst_n) !push || head_from_input || buffer_write);
+
   // Head register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -20,6 +20,7 @@ module tone_ingress (
   input  logic [1:0]   bank_busy,
   input  logic [575:0] rx_alloc,
   input  logic [4:0]   rx_num_users,
+  input  logic [4:0]   bind_num_users,
   output logic         bind_valid,
   output logic         bind_bank,
   output logic         overrun,
@@ -145,6 +146,7 @@ module tone_ingress (
   logic                end_tone;
   logic                bound_end;
   logic                empty_end;
+  logic [4:0]          end_users;
   logic                filled_end;
   logic [DONE_DELAY-1:0] done_line_valid;
   logic [DONE_DELAY-1:0] done_line_bank;
@@ -316,9 +318,10 @@ module tone_ingress (
   assign bound_end = end_tone & (frame_state == BOUND);
 
   // Sort the end by the bound user count
-  // rx_num_users shows this response from the second cycle after the bind, so a
-  // response that ends sooner takes the delayed path and ctrl_regs decides.
-  assign empty_end = bound_end & ~bind_valid & (rx_num_users == 5'd0);
+  // rx_num_users shows this response from the second cycle after the bind. In the cycle
+  // between, while bind_valid copies the table, the count being copied is bind_num_users.
+  assign end_users = bind_valid ? bind_num_users : rx_num_users;
+  assign empty_end = bound_end & (end_users == 5'd0);
   assign filled_end = bound_end & ~empty_end;
 
   always_ff @(posedge clk or negedge rst_n) begin

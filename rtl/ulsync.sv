@@ -59,6 +59,7 @@ module ulsync #(
   logic [1:0]   bank_busy;
   logic [575:0] rx_alloc;
   logic [4:0]   rx_num_users;
+  logic [4:0]   bind_num_users;
   logic         bind_valid;
   logic         bind_bank;
   logic         overrun;
@@ -179,6 +180,7 @@ module ulsync #(
     .bank_busy(bank_busy),
     .rx_alloc(rx_alloc),
     .rx_num_users(rx_num_users),
+    .bind_num_users(bind_num_users),
     .bind_valid(bind_valid),
     .bind_bank(bind_bank),
     .overrun(overrun),
@@ -224,6 +226,7 @@ module ulsync #(
     .bank_busy(bank_busy),
     .rx_alloc(rx_alloc),
     .rx_num_users(rx_num_users),
+    .bind_num_users(bind_num_users),
     .bind_valid(bind_valid),
     .bind_bank(bind_bank),
     .overrun(overrun),
