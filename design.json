@@ -48,7 +48,9 @@
       "+test=regs",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=disorder"
+      "+test=disorder",
+      "+test=stream_switch",
+      "+test=quick_empty"
     ]
   },
   "spec": "doc/spec.rst",

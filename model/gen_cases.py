@@ -40,6 +40,9 @@ CASES = {
                 "note": "3 responses of 18 x 26-tone users, banks 0 and 1, the third dropped (OVERRUN)"},
     "disorder": {"seed": 106, "schedule": "sequential", "resets": (),
                  "note": "6 users of 26 tones and one of 106 tones, swapped, duplicated and out-of-range tones"},
+    "stream": {"seed": 108, "schedule": "sequential", "resets": (),
+               "note": "2 responses of 8 x 26-tone users in RUs 0 to 7, both in bank 0, for STREAM_EN changes "
+                       "while the FIFO is full"},
     "resets": {"seed": 107, "schedule": "sequential", "resets": (2,),
                "note": "3 responses of 8 x 52-tone users; fabric reset during response 0 (no effect), "
                        "core reset during response 1 (its beats are a prefix of those listed), "
@@ -224,6 +227,13 @@ def case_resets(rng, calibration, signs):
     return allocations, tones, None
 
 
+def case_stream(rng, calibration, signs):
+    allocation = [encode_alloc(0, index, 2, 13 * index) for index in range(8)]
+    tones = build_response(rng, allocation, calibration, signs)
+    tones += build_response(rng, allocation, calibration, signs)
+    return [allocation_block(8, allocation), allocation_block(8, allocation)], tones, None
+
+
 BUILDERS = {
     "workload": case_workload,
     "single484": case_single484,
@@ -232,6 +242,7 @@ BUILDERS = {
     "overrun": case_overrun,
     "disorder": case_disorder,
     "resets": case_resets,
+    "stream": case_stream,
 }
 
 

@@ -1217,6 +1217,168 @@ module ulsync_tb;
     run_responses(0, response_count - 1);
   endtask
 
+  // Queue one beat of a response for the monitor
+  function automatic void expect_beat(input int response, input int beat);
+    expected_value.push_back(expected_result(response, beat));
+    expected_response.push_back(response);
+    expected_beat.push_back(beat);
+  endfunction
+
+  // Read one result table entry
+  task automatic read_result(input int bank, input int user, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [11:0] address = ADDRESS_RESULT + RESULT_BANK_STRIDE * 12'(bank) + 12'(8 * user);
+    bus_read(address, low);
+    bus_read(address + 12'h4, high);
+    value = {high, low};
+  endtask
+
+  // STREAM_EN set during a fit while the FIFO is full
+  // Response 1 starts under STREAM_EN 0 while the FIFO holds four results of response 0. STREAM_EN is
+  // set during the fit of user 3, so that result and every later one must be sent.
+  task automatic test_stream_switch();
+    localparam int SWITCH_USER = 3;
+    logic [31:0] status;
+    logic [63:0] value;
+    longint poll_cycle;
+    longint previous_poll;
+    longint written_cycle;
+    load_case("stream");
+    reset_both();
+    configure_reference();
+    ready_mode = READY_LOW;
+    ready_released = 1'b0;
+    bus_write(ADDRESS_CTRL, 32'h1);
+    program_allocation(0);
+
+    // Fill the FIFO with users 0 to 3 of response 0
+    arm_responses(0, 0, 1'b0);
+    for (int b = 0; b < 4; b++)
+      expect_beat(0, b);
+    drive_tones(first_tone_of(0), last_tone_of(0));
+    read_result(0, 3, value);
+    while (value !== expected_result(0, 3))
+      read_result(0, 3, value);
+    core_cycles(600);
+    read_result(0, 4, value);
+    if (value === expected_result(0, 4))
+      fail("user 4 of response 0 was fitted while the FIFO was full and STREAM_EN was 1");
+    bus_read(ADDRESS_STATUS, status);
+    if (!status[STATUS_FITTING] || !status[STATUS_BANK0_BUSY])
+      fail($sformatf("STATUS %08h while the fit waits for FIFO room, expected bank 0 busy and fitting", status));
+    progress("four results queued, user 4 waits for room");
+
+    // Fit the rest of response 0 into its table only
+    bus_write(ADDRESS_CTRL, 32'h0);
+    wait_done_count(1, status);
+    if (status[19:16] != 4'h0)
+      fail($sformatf("STATUS %08h after response 0, expected both banks free and idle", status));
+    check_result_table(0, beat_count[0]);
+
+    // Start response 1 under STREAM_EN 0 and set STREAM_EN once user 2 is written
+    arm_responses(1, 1, 1'b0);
+    fork
+      drive_tones(first_tone_of(1), last_tone_of(1));
+      begin
+        while (!response_ended[1])
+          core_cycles(1);
+        poll_cycle = core_cycle;
+        read_result(0, SWITCH_USER - 1, value);
+        while (value !== expected_result(1, SWITCH_USER - 1)) begin
+          previous_poll = poll_cycle;
+          poll_cycle = core_cycle;
+          read_result(0, SWITCH_USER - 1, value);
+        end
+        bus_write(ADDRESS_CTRL, 32'h1);
+        written_cycle = core_cycle;
+        progress($sformatf("STREAM_EN set %0d cycles after the poll before user %0d was seen written",
+                           written_cycle - previous_poll, SWITCH_USER - 1));
+
+        // User 3 is written no sooner than a user's fit after user 2, over 130 cycles
+        if (written_cycle - previous_poll > 100)
+          fail("STREAM_EN was set too late to fall within the fit of user 3");
+      end
+    join
+    for (int b = SWITCH_USER; b < beat_count[1]; b++)
+      expect_beat(1, b);
+
+    // Hold the result of user 3 at its write until the FIFO has room
+    core_cycles(1000);
+    read_result(0, SWITCH_USER, value);
+    if (value === expected_result(1, SWITCH_USER))
+      fail($sformatf("user %0d of response 1 was written while the FIFO was full and STREAM_EN was 1", SWITCH_USER));
+    if (beats_received != 0)
+      fail("result beats taken while res_ready was low");
+
+    // Release the port and take four beats of response 0 and the rest of response 1
+    ready_released = 1'b1;
+    progress("res_ready released");
+    wait_for_beats(20000);
+    wait_done_count(2, status);
+    check_result_table(1, beat_count[1]);
+  endtask
+
+  // Responses without users that end in the cycle after their first tone
+  // Bank 0 holds a stalled fit, so each response binds bank 1, which must be free again for the next
+  // one whatever the gap.
+  task automatic test_quick_empty();
+    localparam int GAPS = 13;
+    logic [31:0] status;
+    logic [31:0] data;
+    int done_before;
+    load_case("workload");
+    reset_both();
+    configure_reference();
+    ready_mode = READY_LOW;
+    ready_released = 1'b0;
+    program_allocation(0);
+
+    // Stall an 18-user response in bank 0
+    arm_responses(0, 0, 1'b1);
+    drive_tones(first_tone_of(0), last_tone_of(0));
+    core_cycles(100);
+    bus_write(ADDRESS_ALLOC_CTRL, 32'h0);
+    bus_write(ADDRESS_ALLOC_CTRL, 32'h1);
+
+    // Send two responses without users with a gap of 0 to 12 idle cycles
+    for (int gap = 0; gap < GAPS; gap++) begin
+      bus_read(ADDRESS_STATUS, status);
+      done_before = int'(status[15:8]);
+      for (int response = 0; response < 2; response++) begin
+        tone_valid = 1'b1;
+        tone_tag = {2'b00, FIRST_TONE_INDEX};
+        tone_data = '0;
+        core_cycles(1);
+        tone_tag = 12'hC00;
+        core_cycles(1);
+        tone_valid = 1'b0;
+        if (response == 0)
+          repeat (gap)
+            tone_pause();
+      end
+      core_cycles(20);
+      bus_read(ADDRESS_IRQ_STATUS, data);
+      if (data[1])
+        fail($sformatf("gap %0d: OVERRUN after two responses without users, bank 1 was not freed at the first end", gap));
+      if (!data[0])
+        fail($sformatf("gap %0d: DONE not raised by the responses without users", gap));
+      bus_read(ADDRESS_STATUS, status);
+      if (int'(status[15:8]) != done_before + 2)
+        fail($sformatf("gap %0d: DONE_COUNT went from %0d to %0d, expected two completions", gap, done_before, status[15:8]));
+      if (!status[STATUS_BANK0_BUSY] || status[STATUS_BANK1_BUSY])
+        fail($sformatf("gap %0d: STATUS %08h, expected bank 0 busy and bank 1 free", gap, status));
+      bus_write(ADDRESS_IRQ_STATUS, IRQ_DONE | IRQ_OVERRUN | IRQ_NO_ALLOC);
+    end
+    progress($sformatf("two responses without users bound bank 1 at every gap from 0 to %0d cycles", GAPS - 1));
+
+    // Release the stalled response
+    ready_released = 1'b1;
+    progress("res_ready released");
+    wait_for_beats(20000);
+    wait_done_count(1 + 2 * GAPS, status);
+  endtask
+
   // Stream straight through a run of responses without firmware
   task automatic stream_responses(input int first, input int last, input bit with_beats);
     arm_responses(first, last, with_beats);
@@ -1746,6 +1908,8 @@ module ulsync_tb;
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
       "disorder": test_case("disorder");
+      "stream_switch": test_stream_switch();
+      "quick_empty": test_quick_empty();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (error_count == 0)
