@@ -91,6 +91,24 @@ proc route_block {round} {
     detailed_route -output_drc $eco/drc_$round.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
 }
 
+# Count the pins that a round's extraction names over a slew or capacitance limit
+proc electrical_misses {round} {
+    global eco
+    set file [open $eco/round_${round}_electrical.rpt]
+    set report [read $file]
+    close $file
+    set count 0
+    set in_section 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^max } $line]} {
+            set in_section [expr {$line in {"max capacitance" "max slew"}}]
+        } elseif {$in_section && [regexp {\(VIOLATED\)} $line]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Sorted pins of a net
 proc connections {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -100,6 +118,7 @@ proc connections {net} {
 file delete $eco/rounds.txt
 set figures(0) [extract_round 0]
 dict set figures(0) antenna_nets [check_antennas]
+dict set figures(0) electrical [electrical_misses 0]
 report_round 0 $figures(0)
 set best 0
 set sink_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
@@ -109,12 +128,12 @@ set sink_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 # timed. The router rewrites every net of a routed database, untouched clock trunks included (trial
 # E5), so a round is judged only on its own extraction. A round that breaks hold, leaves router
 # markers, or loses setup without leaving fewer antenna nets is not kept (see below), and the rounds
-# end there. A second round runs only if the first is kept and still misses setup or hold or leaves
-# antenna nets. The taps are not balanced again here, since the
+# end there. A further round, up to three, runs only if the last is kept and still misses setup or
+# hold, or leaves antenna nets or pins over a slew or capacitance limit. The taps are not balanced again here, since the
 # rerouted trunks do not keep the balance (run f4: one trunk 0.6 ns earlier). With the balancing
 # and the clock delay step, the repairs of trial E5 reached -1.54 ns before routing, and -1.48 ns
 # without them (trial E6).
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set previous [expr {$round - 1}]
     set round_start [elapsed]
     puts "eco: round $round from round $previous"
@@ -157,43 +176,71 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "eco: $slow_sinks clock sinks buffered"
 
-    # Size up registers whose extracted load breaks the capacitance limit
-    # The scan flip-flops are on the don't-use list, so that only the scan map places them, and the
-    # resizer leaves them as they are. buffers.capture[0][136] drove 339 fF at the slow corner
-    # (limit 300 fF) in runs f8 and f9, on a route that detours around an SRAM, which the resizer's
-    # Steiner estimate does not see. Each such register named in the last extraction's electrical
-    # report takes the scan map's larger size (sdfrbpq_2 allows 600 fF).
+    # Size up the drivers that the last extraction names over a slew or capacitance limit
+    # The resizer sees a changed net only on its Steiner estimate, which misses routes that detour
+    # around an SRAM. buffers.capture[0][136] drove 339 fF at the slow corner (limit 300 fF) in runs
+    # f8 and f9, and fanout31008, a buf_1 of run f11's round 2, drove 325.8 fF. The driver of each
+    # net named in the last extraction's electrical report takes the next larger size of its cell
+    # that is not held back. The scan flip-flops are held back, so that only the scan map places
+    # them, and take the scan map's larger size (sdfrbpq_2 allows 600 fF).
     set larger [dict create]
     foreach {plain scan} $scan_map {
         if {[regexp {^(.*)_1$} $scan -> stem] && [lsearch -exact $scan_map ${stem}_2] >= 0} {
             dict set larger $scan ${stem}_2
         }
     }
-    set registers [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $larger [[$inst getMaster] getName]]} {
-            dict set registers [string map {\\ ""} [$inst getName]] $inst
+    set sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[regexp {^(.*)_(\d+)$} $name -> stem drive] && $name ni $dont_use} {
+                dict lappend sizes $stem [list $drive $name]
+            }
+        }
+    }
+    dict for {stem entries} $sizes {
+        set entries [lsort -integer -index 0 $entries]
+        for {set i 0} {$i < [llength $entries] - 1} {incr i} {
+            set name [lindex $entries $i 1]
+            if {![dict exists $larger $name]} {
+                dict set larger $name [lindex $entries [expr {$i + 1}] 1]
+            }
         }
     }
     set file [open $eco/round_${previous}_electrical.rpt]
     set report [read $file]
     close $file
-    set sized_registers 0
+    set drivers [dict create]
     set in_section 0
     foreach line [split $report "\n"] {
         if {[regexp {^max } $line]} {
-            set in_section [expr {$line eq "max capacitance"}]
+            set in_section [expr {$line in {"max capacitance" "max slew"}}]
             continue
         }
-        if {!$in_section || ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} continue
-        if {![dict exists $registers $name]} continue
-        set inst [dict get $registers $name]
-        set master [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
-        puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
-        $inst swapMaster $master
-        incr sized_registers
+        if {!$in_section || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
     }
-    puts "eco: $sized_registers registers sized up for their load"
+    set sized_drivers 0
+    dict for {name inst} $drivers {
+        set from [[$inst getMaster] getName]
+        if {![dict exists $larger $from]} {
+            puts "eco: $name ($from) over a limit, no larger size"
+            continue
+        }
+        set master [[ord::get_db] findMaster [dict get $larger $from]]
+        puts "eco: $name from $from to [$master getName]"
+        $inst swapMaster $master
+        incr sized_drivers
+    }
+    puts "eco: $sized_drivers drivers sized up for their load"
 
     # Repair slew, capacitance and fanout
     # Half the slew limit makes the repair buffer the long nets of the kit's only o21ai, which drive
@@ -304,6 +351,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     dict set figures($round) markers $violations
     dict set figures($round) antenna_nets $antennas
+    dict set figures($round) electrical [electrical_misses $round]
     dict set figures($round) antenna_passes $antenna_counts
     dict set figures($round) nets_changed [dict size $touched]
     dict set figures($round) repair_time $repair_time
@@ -327,7 +375,7 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     set best $round
-    if {$wns >= 0.0 && $hold >= 0.0 && $antennas == 0} break
+    if {$wns >= 0.0 && $hold >= 0.0 && $antennas == 0 && [dict get $figures($round) electrical] == 0} break
 }
 
 # Write the best round's database
