@@ -71,8 +71,9 @@ specification, and the test or run that covers it.
        and its result arrived after an earlier result had filled the FIFO, so a
        result was lost.
      - serious
-     - A user starts only while the FIFO entries in use plus the users in flight
-       are fewer than four.
+     - A user starts only while STREAM_EN is 0 or the FIFO holds fewer than four
+       results, and its result is written only while STREAM_EN is 0 or the FIFO
+       has room.
      - ``test=stalls``, ``test=overrun``
    * - 8
      - Five complex multiplies per lane and the ingress and coarse multipliers

@@ -216,8 +216,9 @@ RU lookup.
   tone marked last ends the response. The last flag of a symbol-0 tone, and a
   tone -244 of symbol 0 inside a response, have no framing effect.
 * A tone outside every allocated RU (an index below 3 or above 244 in magnitude,
-  a tone between RUs, or a tone of an RU that no user has) is not written and
-  forms no coarse product, but it counts for framing like any other tone.
+  a tone between RUs, or a tone of an RU that no user has) is not written, is not
+  held and forms no coarse product, but it counts for framing like any other
+  tone.
 
 Tones out of order or repeated are each processed by their tag as they come.
 
@@ -492,7 +493,38 @@ STATUS (0x008)
      - FITTING
      - RO
      - 0
-     - The fit engine is working on a bank
+     - A bank is queued or being fitted, also while its fit waits for FIFO room
+
+The fields of one read do not always describe one moment. At a bind RECEIVING
+rises a core cycle before BANKb_BUSY, and at a completion FITTING can fall a core
+cycle before BANKb_BUSY falls and DONE_COUNT counts.
+
+The framing effects of a tone show in STATUS and IRQ_STATUS at the rising edge of
+``clk_core`` that the table gives, counted from the edge that transfers the tone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Tone
+     - Effect
+     - Edge
+   * - First tone, or last tone of a response
+     - RECEIVING rises or falls
+     - 1
+   * - First tone of a bound response
+     - BANKb_BUSY rises
+     - 2
+   * - First tone of a dropped response
+     - OVERRUN or NO_ALLOC is set
+     - 2
+   * - Last tone of a response without users
+     - BANKb_BUSY falls, DONE is set, DONE_COUNT counts and LAST_BANK names the
+       bank
+     - 2
+   * - Last tone of a response with users
+     - FITTING rises, unless another bank is queued or being fitted
+     - 13 (14 when a response without users ends 11 edges later)
 
 IRQ_STATUS (0x00C)
 ~~~~~~~~~~~~~~~~~~
