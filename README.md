@@ -78,7 +78,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow` | Synthesis, technology set-up, floorplan, power grid and placement |
 | `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes. The stages run at pinned thread counts: four up to placement, eight for the tree, global route and final stage, and twelve for detailed routing |
-| `make eco` | Repair stage on the extracted detailed routes, into `build/eco`, which `make final` reads. Each round buffers clock sinks with a slow edge, sizes up scan registers over the capacitance limit, repairs slew to half the limit, setup (with the chains of three or more rebuffering cells taken out again) and hold on the last extraction, routes the block again with up to two antenna passes, and is extracted, checked for opens and timed in a session of its own. A round is kept if it keeps hold and gains setup, or leaves fewer antenna nets for at most 50 ps of setup; at most two rounds, at the route stage's twelve threads |
+| `make eco` | Repair stage on the extracted detailed routes, into `build/eco`, which `make final` reads. Each round buffers clock sinks with a slow edge, sizes up the driver of each net that the last extraction names over a slew or capacitance limit, repairs slew to half the limit, setup (with the chains of three or more rebuffering cells taken out again) and hold on the last extraction, routes the block again with up to two antenna passes, and is extracted, checked for opens and timed in a session of its own. A round is kept if it keeps hold and gains setup, or leaves fewer antenna nets for at most 50 ps of setup; a further round runs while the kept one misses setup or hold or leaves antenna nets or pins over a limit, at most three, at the route stage's twelve threads |
 | `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 122 minutes from a clean checkout with two repair rounds (run f11), 93 minutes when no round is kept (run f10). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
@@ -91,6 +91,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 scripts/xprop_check.py` | Four-state simulation: no control output unknown after reset |
 | `python3 scripts/clock_gating_check.py` | Runs every bench run on the RTL with a monitor in each fit lane, and fails on a lane clock edge after a cycle in which the lane has no work (about 3 min) |
 | `make synth LANES=3` | Synthesis with another lane count, into build/lanes3 |
+| `python3 scripts/completion_cycles.py` | Completion of one response of each allocation (18 x 26 to 1 x 484 tones) with `LANES` = 2 and 3, on the bench (about 3 min); `--break` corrupts one expected beat |
 | `python3 model/channel_study.py` | Estimation accuracy of the reference model over test channels. `--diagnose` adds the pass updates, both passes without rounding and the CFO bound, and `--second-pass two-lag` runs the two-lag second pass |
 
 Each own check prints a PASS or FAIL line per item and fails on a missing input,
