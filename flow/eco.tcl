@@ -254,11 +254,14 @@ for {set round 1} {$round <= 3} {incr round} {
     # Sizing alone cannot split the long nets of an o21ai_1, which has no larger size: on run e2's
     # last round one drove 83 fF in 0.67 ns at the end of the worst path. So the repair buffers,
     # every rebuffering cell in a run of three or more is removed, and sizing repairs those paths
-    # again, as at placement.
+    # again, as at placement. The global routes of the repair's new nets are made first, since
+    # removing a buffer from a net that has none stops the router (GRT-0703, run e5's round 1).
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     set chained [rebuffer_chains $block]
     puts "eco: [llength $chained] rebuffering cells in chains of three or more"
     if {[llength $chained] > 0} {
+        global_route -end_incremental
+        global_route -start_incremental
         remove_buffers {*}$chained
         repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
     }
