@@ -161,20 +161,6 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         dict set wiring [$net getName] [connections $net]
     }
-    global_route -start_incremental
-
-    # Buffer clock sinks with a slow edge
-    # A register whose clock slew exceeds 200 ps at the slow corner gets a buffer beside it. Such
-    # registers were moved away from their cluster by legalization after the tree (up to 144 um).
-    set slow_sinks 0
-    foreach pin [all_registers -clock clk_core -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[get_property $pin slew_max] > 0.2 && ![[[$iterm getInst] getMaster] isBlock]} {
-            buffer_sink $iterm clock_near_${round}_$slow_sinks
-            incr slow_sinks
-        }
-    }
-    puts "eco: $slow_sinks clock sinks buffered"
 
     # Size up the drivers that the last extraction names over a slew or capacitance limit
     # The resizer sees a changed net only on its Steiner estimate, which misses routes that detour
@@ -182,7 +168,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # f8 and f9, and fanout31008, a buf_1 of run f11's round 2, drove 325.8 fF. The driver of each
     # net named in the last extraction's electrical report takes the next larger size of its cell
     # that is not held back. The scan flip-flops are held back, so that only the scan map places
-    # them, and take the scan map's larger size (sdfrbpq_2 allows 600 fF).
+    # them, and take the scan map's larger size (sdfrbpq_2 allows 600 fF). The cells are swapped
+    # before the incremental global route starts, because a swap moves the pins under the net's
+    # global route, which stops the router later (GRT-0703, run e5's round 1).
     set larger [dict create]
     foreach {plain scan} $scan_map {
         if {[regexp {^(.*)_1$} $scan -> stem] && [lsearch -exact $scan_map ${stem}_2] >= 0} {
@@ -242,6 +230,21 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "eco: $sized_drivers drivers sized up for their load"
 
+    global_route -start_incremental
+
+    # Buffer clock sinks with a slow edge
+    # A register whose clock slew exceeds 200 ps at the slow corner gets a buffer beside it. Such
+    # registers were moved away from their cluster by legalization after the tree (up to 144 um).
+    set slow_sinks 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[get_property $pin slew_max] > 0.2 && ![[[$iterm getInst] getMaster] isBlock]} {
+            buffer_sink $iterm clock_near_${round}_$slow_sinks
+            incr slow_sinks
+        }
+    }
+    puts "eco: $slow_sinks clock sinks buffered"
+
     # Repair slew, capacitance and fanout
     # Half the slew limit makes the repair buffer the long nets of the kit's only o21ai, which drive
     # about 120 fF in 1.4 ns on the angle unit's worst path (trial E9).
@@ -254,8 +257,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # Sizing alone cannot split the long nets of an o21ai_1, which has no larger size: on run e2's
     # last round one drove 83 fF in 0.67 ns at the end of the worst path. So the repair buffers,
     # every rebuffering cell in a run of three or more is removed, and sizing repairs those paths
-    # again, as at placement. The global routes of the repair's new nets are made first, since
-    # removing a buffer from a net that has none stops the router (GRT-0703, run e5's round 1).
+    # again, as at placement. The incremental global route is brought up to date first.
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     set chained [rebuffer_chains $block]
     puts "eco: [llength $chained] rebuffering cells in chains of three or more"
