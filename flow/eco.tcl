@@ -257,15 +257,18 @@ for {set round 1} {$round <= 3} {incr round} {
     # Sizing alone cannot split the long nets of an o21ai_1, which has no larger size: on run e2's
     # last round one drove 83 fF in 0.67 ns at the end of the worst path. So the repair buffers,
     # every rebuffering cell in a run of three or more is removed, and sizing repairs those paths
-    # again, as at placement. The incremental global route is brought up to date first.
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    # again, as at placement. The incremental global route is brought up to date first. Pins are
+    # not swapped, since a swap moves a net's pin under its global route and the route's update
+    # then stops (GRT-0703, run e5's round 1, after three swaps; a master swap and the clock sink
+    # buffers alone update cleanly).
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
     set chained [rebuffer_chains $block]
     puts "eco: [llength $chained] rebuffering cells in chains of three or more"
     if {[llength $chained] > 0} {
         global_route -end_incremental
         global_route -start_incremental
         remove_buffers {*}$chained
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap
     }
     puts "eco: setup repaired after [elapsed] s"
 
