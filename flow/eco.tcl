@@ -168,9 +168,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # f8 and f9, and fanout31008, a buf_1 of run f11's round 2, drove 325.8 fF. The driver of each
     # net named in the last extraction's electrical report takes the next larger size of its cell
     # that is not held back. The scan flip-flops are held back, so that only the scan map places
-    # them, and take the scan map's larger size (sdfrbpq_2 allows 600 fF). The cells are swapped
-    # before the incremental global route starts, because a swap moves the pins under the net's
-    # global route, which stops the router later (GRT-0703, run e5's round 1).
+    # them, and take the scan map's larger size (sdfrbpq_2 allows 600 fF).
     set larger [dict create]
     foreach {plain scan} $scan_map {
         if {[regexp {^(.*)_1$} $scan -> stem] && [lsearch -exact $scan_map ${stem}_2] >= 0} {
@@ -230,8 +228,6 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "eco: $sized_drivers drivers sized up for their load"
 
-    global_route -start_incremental
-
     # Buffer clock sinks with a slow edge
     # A register whose clock slew exceeds 200 ps at the slow corner gets a buffer beside it. Such
     # registers were moved away from their cluster by legalization after the tree (up to 144 um).
@@ -257,18 +253,13 @@ for {set round 1} {$round <= 3} {incr round} {
     # Sizing alone cannot split the long nets of an o21ai_1, which has no larger size: on run e2's
     # last round one drove 83 fF in 0.67 ns at the end of the worst path. So the repair buffers,
     # every rebuffering cell in a run of three or more is removed, and sizing repairs those paths
-    # again, as at placement. The incremental global route is brought up to date first. Pins are
-    # not swapped, since a swap moves a net's pin under its global route and the route's update
-    # then stops (GRT-0703, run e5's round 1, after three swaps; a master swap and the clock sink
-    # buffers alone update cleanly).
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+    # again, as at placement.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     set chained [rebuffer_chains $block]
     puts "eco: [llength $chained] rebuffering cells in chains of three or more"
     if {[llength $chained] > 0} {
-        global_route -end_incremental
-        global_route -start_incremental
         remove_buffers {*}$chained
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
     }
     puts "eco: setup repaired after [elapsed] s"
 
@@ -324,8 +315,11 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: [dict size $touched] nets changed, $unrouted of them unrouted"
 
     # Route the block
+    # The whole block is routed globally again, not incrementally. On r14's routes the incremental
+    # route's update stopped with GRT-0703 after the setup repair had resized five gates, in four
+    # starts of run e5, while the update after the slew repair alone passed (trial session).
     set route_start [elapsed]
-    global_route -end_incremental -congestion_report_file $eco/congestion_$round.rpt
+    global_route -congestion_report_file $eco/congestion_$round.rpt
     route_block $round
     set route_time [expr {[elapsed] - $route_start}]
     puts "eco: detailed route done after [elapsed] s"
