@@ -1111,6 +1111,33 @@ global route. Hold is at the fast corner.
      -
      - 0
      - sign-off figures; 25 checks pass; 0 antenna nets, 0 clock pins over the limit; slack 1 endpoint and electrical 1 pin (325.8 fF) open; about 122 min in all
+   * - p31, c18, g18, r14
+     - e16f7e8
+     - placement to detailed route (fourteenth pass, make route and then make signoff from a clean checkout of e16f7e8)
+     - -0.017
+     - -0.017
+     - +0.043
+     - 0
+     - 0
+     - placement +0.46, tree +0.26, global route +0.13 (TNS 0, hold +0.06); detailed route on the repair stage's extraction; 104 antenna nets; 8,915 s to detailed route on a slower machine
+   * - e5
+     - e16f7e8
+     - repair stage, round 1 not kept (hold -0.048 ns at fast)
+     - -0.017
+     - -0.017
+     - +0.043
+     -
+     - 0
+     - round 1 +0.008/0, 1 antenna net, no pin over a limit, hold -0.048 at fast on lane 0; round 0 written; fifth start (commit 32c0758), the first four stopped with GRT-0703; 3,689 s
+   * - f12
+     - e16f7e8
+     - final, views, own checks and whole sign-off
+     - -0.017
+     - -0.017
+     - +0.043
+     -
+     - 0
+     - sign-off figures; 25 checks pass; setup 1 endpoint, antenna 104 nets, electrical 1 pin (373.6 fF), clocks 5 pins (163 ps) open; stage margins met; global route against sign-off 805 ps; 148 min from detailed route
 
 Records of the runs that decided something: ``size.rst`` (s1, s2), ``placement.rst``
 (p1 to p8), ``first_pass.rst`` (p9, c1, g1, r1, r2, f1 and the whole sign-off run on
@@ -1120,4 +1147,4 @@ c4, g3, r3, f3, the whole sign-off run on f3 and trials T1, T2, R2 and D1),
 ``placement_split.rst`` (p16 and p17), ``views.rst`` (v1, v2), ``fourth_pass.rst``
 (p18 to f5, p19 to g6, p20 and trials K1 to K7), ``fifth_pass.rst``
 (p21, c7, g7, r5 and trial K8), ``sixth_pass.rst`` (p22, c8, g8, p23, c9, g9,
-r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``eleventh_pass.rst`` (p28, c15, g15, r11, e2, f9, the trace of global route against sign-off on f9 and trial L1), ``twelfth_pass.rst`` (p29, c16, g16, r12, e3, f10, the trace on f10, trial E10, and the thirteenth pass p30 to f11), ``correlation.rst`` (correlation of the estimates with sign-off on f7).
+r6 and trials K9 to K16), ``seventh_pass.rst`` (p24, c10, c11, g11, r7 and trials K17, E3, K18, K19, B1, K20, r7, E4 and E5), ``eighth_pass.rst`` (p25, c12, g12, r8 and trial T10), ``ninth_pass.rst`` (p26, c13, g13, r9, f7 and trials A1, A2 and E6), ``tenth_pass.rst`` (p27, c14, g14, r10, e1, f8 and trials W1 to W3, N1, E7 and E9), ``eleventh_pass.rst`` (p28, c15, g15, r11, e2, f9, the trace of global route against sign-off on f9 and trial L1), ``twelfth_pass.rst`` (p29, c16, g16, r12, e3, f10, the trace on f10, trial E10, and the thirteenth pass p30 to f11), ``fourteenth_pass.rst`` (p31, c18, g18, r14, e5 and f12, on RTL e16f7e8), ``correlation.rst`` (correlation of the estimates with sign-off on f7).

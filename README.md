@@ -10,25 +10,30 @@ buffers and one 256x32 reference store.
 
 The block is **not signed off**. The RTL was frozen at commit 04b6c82 with the
 outline 2,736.72 x 1,368.36 µm, fixed in the floorplan script, and changed since
-(specification, section Changes after the freeze) for setup misses and so that
-each register value is held once (RTL 066fa75). The state of record is run f11
-of the thirteenth pass (`runs/twelfth_pass.rst`, section Thirteenth pass):
-`make route` and then `make signoff` from a clean checkout of commit 5d94c01,
-RTL 066fa75, through every stage and two kept rounds of the repair stage to the
-GDS and the views, with the own checks and the whole sign-off run recorded in
-both modes at every corner (about 122 minutes). The sign-off run ends
-`SIGNOFF FAIL` with 25 checks passing, `rtl`, `equiv`, `gatesim`, `lvs`, `drc`,
-`ir` and `routing` among them, and `antenna` and `clocks` failing
-only because their pending rows name nothing that fails. Two items stay open:
-setup misses by 0.199 ns at the slow corner on one endpoint in the angle unit,
-and one repair buffer drives 325.8 fF against 300 fF. No net breaks the antenna
-ratio, and no clock pin has over 150 ps of slew at typical. The clock's
-insertion delay and skew are within the specification at every corner (2.488 ns
-and 0.475 ns at slow). The layer RC lies within 2.9% of the extraction on every
-layer from Metal2 to TopMetal1. Global-route slack still differs from sign-off
-by up to 768 ps, and placement and global route lose 26 and 34 ps more than
-their margins. Each miss stands in `signoff/pending` with its figure. The flat
-block has one level, so flat timing across a hierarchy does not apply.
+(specification, section Changes after the freeze) for setup misses, so that each
+register value is held once, and at commit e16f7e8 for two functional faults: a
+result written after STREAM_EN was set could be lost when the FIFO was full, and
+a response without users that ended in the cycle after its bind freed its bank
+late. The state of record is run f12 of the fourteenth pass
+(`runs/fourteenth_pass.rst`): `make route` and then `make signoff` from a clean
+checkout, RTL e16f7e8, stages to detailed route from commit e16f7e8 and the
+repair stage, final stage and checks from commit 32c0758, through every stage to
+the GDS and the views, with the own checks and the whole sign-off run recorded in
+both modes at every corner (148 minutes from detailed route). The repair stage's
+only round met setup and left one antenna net, but broke hold at the fast corner
+(-0.048 ns) and was not kept, so f12 carries the detailed routes of r14. The
+sign-off run ends `SIGNOFF FAIL` with 25 checks passing, `rtl`, `equiv`,
+`gatesim`, `lvs`, `drc`, `ir`, `power` and `routing` among them. Open: setup
+misses by 0.017 ns at the slow corner on one endpoint (the register read
+multiplexer), 104 nets break the antenna ratio, one scan register drives
+373.6 fF against 300 fF, and 5 clock pins have up to 163 ps of slew at typical
+against 150 ps. Hold is met (+0.043 ns). The clock's insertion delay and skew are
+within the specification at every corner (2.624 ns and 0.510 ns at slow). The
+layer RC lies within 7.4% of the extraction on every layer from Metal2 to
+TopMetal1, and every stage loses less than its margin. Global-route slack still
+differs from sign-off by up to 805 ps. Each miss stands in `signoff/pending` with
+its figure, keyed to the items it names. The flat block has one level, so flat
+timing across a hierarchy does not apply.
 
 The integration notes (*ULSYNC interface*, section Integration notes) carry the
 figures of run f10 of the twelfth pass (commit cbebf4c), the detailed route
@@ -39,26 +44,26 @@ recorded in `runs/`: the seventh pass found 246 unclocked lane registers with
 array, where the global router had laid TopMetal1 across the SRAMs at twice the
 density that its tracks allow (`runs/eighth_pass.rst`, trial T10).
 
-![Routed layout of run f11](runs/thirteenth_pass.png)
+![Routed layout of run f12](runs/fourteenth_pass.png)
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,537 cycles | `signoff run`, `test=workload`, run f11 |
-| Bench runs on RTL | all pass, at most 12, under 40 s | 10 of 10 pass | `signoff run`, run f11 |
-| Coverage of lines and branches | 90% | 99.33% of lines, 98.94% of branches | `signoff run`, run f11 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run`, run f11 |
-| Starting utilization | 52% | 52.41% on RTL 066fa75; die 2,736.72 x 1,368.36 µm | `make check-utilization`, run f11 |
-| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.06 ns, TNS 0 | `make place`, run p30 |
-| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.488 ns, 0.475 ns extracted; typical 1.607 and 0.282 ns, fast 1.141 and 0.198 ns | `make clock-report`, run f11 |
-| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -0.199 ns at the slow corner, 1 endpoint; hold met in both modes at every corner (+0.032 ns) | `signoff run`, run f11 |
-| Static IR drop | 3% per rail | 0.083% on VDD, 0.093% on VSS, with ideal supplies on the TopMetal1 pins | `signoff run`, run f11 |
-| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | met: Metal2 -0.5%, Metal3 +0.9%, Metal4 -2.4%, Metal5 +0.5%, TopMetal1 +2.9% (3.77 against 3.67 pF) | `make check-wire-cap`, run f11 |
-| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 768 ps worst, 455 ps at the 95th percentile, mean 181 ps | `make check-slack`, run f11 |
-| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 148,744 cells, 11,306 flip-flops on RTL 066fa75 | `make synth`, run f7 |
+| Completion of an 18-user response (26-tone RUs) | at most 3,000 cycles | 2,554 cycles on RTL e16f7e8 | `signoff run`, `test=workload`, run f12 |
+| Bench runs on RTL | all pass, at most 12, under 40 s | 12 of 12 pass | `signoff run`, run f12 |
+| Coverage of lines and branches | 90% | 99.33% of lines, 98.94% of branches | `signoff run`, run f12 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three survivors, see below) | `signoff run`, run f12 |
+| Starting utilization | 52% | 52.45% on RTL e16f7e8; die 2,736.72 x 1,368.36 µm | `make check-utilization`, run f12 |
+| Placed setup WNS, slow corner, `func` | no worse than -0.376 ns (5% of 7.518 ns) | +0.46 ns, TNS 0 | `make place`, run p31 |
+| Core clock insertion delay, skew (slow corner) | 2.7 ns, 0.6 ns | 2.624 ns, 0.510 ns extracted; typical 1.726 and 0.330 ns, fast 1.216 and 0.220 ns | `make clock-report`, run f12 |
+| Setup and hold, both modes, 5% OCV | no violation | setup not met: `func` -0.017 ns at the slow corner, 1 endpoint; hold met in both modes at every corner (+0.043 ns) | `signoff run`, run f12 |
+| Static IR drop | 3% per rail | 0.113% on VDD, 0.082% on VSS, with ideal supplies on the TopMetal1 pins | `signoff run`, run f12 |
+| Pre-route against extracted wire capacitance, Metal2 to TopMetal1 | within 10% | met: Metal2 -0.1%, Metal3 -0.6%, Metal4 -3.1%, Metal5 -2.3%, TopMetal1 -7.4% (2.56 against 2.76 pF) | `make check-wire-cap`, run f12 |
+| Post-global-route slack, 500 worst endpoints, against sign-off | within 200 ps | not met: 805 ps worst, 415 ps at the 95th percentile, mean 163 ps | `make check-slack`, run f12 |
+| Synthesized cells (`LANES = 2`) | about 31,000 (estimate), ceiling 62,000 x 1.5 | 148,683 cells, 11,305 flip-flops on RTL e16f7e8 | `make synth`, run f12 |
 
-Figures come from run f11 (RTL 066fa75, flow commit 5d94c01) unless they name another run. Each names its run, and the records in
+Figures come from run f12 (RTL e16f7e8, flow commit 32c0758) unless they name another run. Each names its run, and the records in
 `runs/` say which flow made it. The cell count is more than twice the
 plan's estimate. The result tables, allocation tables and coarse sums that the
 architecture keeps in flip-flops (11,301 scan registers), and 29 real multipliers
@@ -79,7 +84,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make gpl`, `make place` | Global placement, pin placement and scan stitching into `build/gpl`, then repair and legalization from there into `build/place` |
 | `make cts`, `make grt`, `make route`, `make final` | Clock trees, global route, detailed route, and fill with the final database, DEF, netlist and GDS; each stage saves its database under `build/` and reruns only when its inputs' content changes. The stages run at pinned thread counts: four up to placement, eight for the tree, global route and final stage, and twelve for detailed routing |
 | `make eco` | Repair stage on the extracted detailed routes, into `build/eco`, which `make final` reads. Each round buffers clock sinks with a slow edge, sizes up the driver of each net that the last extraction names over a slew or capacitance limit, repairs slew to half the limit, setup (with the chains of three or more rebuffering cells taken out again) and hold on the last extraction, routes the block again with up to two antenna passes, and is extracted, checked for opens and timed in a session of its own. A round is kept if it keeps hold and gains setup, or leaves fewer antenna nets for at most 50 ps of setup; a further round runs while the kept one misses setup or hold or leaves antenna nets or pins over a limit, at most three, at the route stage's twelve threads |
-| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 122 minutes from a clean checkout with two repair rounds (run f11), 93 minutes when no round is kept (run f10). If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
+| `make signoff` | The whole flow to the GDS, the own checks below and the whole `signoff` run on `SIGNOFF_CORES` cores, 8 by default (`scripts/signoff.sh`); about 122 minutes from a clean checkout with two repair rounds (run f11), 93 minutes when no round is kept (run f10), on a faster machine than that of run f12, whose stages to detailed route took 149 minutes and the rest 148. If the flow to the final database fails, the later steps are reported as not run. Its `--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets; `CHECKED_STAGE=gpl` holds the globally placed one, whose cells in the macro halos are not judged before legalization |
 | `make check-utilization` | Starting utilization of the floorplan against 52% |
 | `make clock-report` | Core clock insertion delay and skew at every corner |
@@ -101,17 +106,26 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
 
 ## Open items
 
-- Setup misses by 0.199 ns at the slow corner in run f11 on one endpoint, the
-  angle unit's iteration from `exponent[0]` to `x[15]`, whose last stage is an
-  `o21ai_1` driving 84 fF of routed wire in 1.13 ns (1.29 ns of slew). The kit
-  has no larger `o21ai`. The repair stage's slew repair works to half the limit
-  (1.25 ns) and left that net in its round 2, for a reason not traced.
-- `electrical` fails on one pin in run f11: `fanout31008`, a `buf_1` that the
-  repair stage's round 2 inserted on its Steiner estimate, drives 325.8 fF at
-  the slow corner (limit 300 fF). The round's own extraction named it, and no
-  later round ran. In run f9 a scan register drove 339 fF on a route that
-  detours round two LTF buffers. The repair stage now gives such a register the
-  scan map's larger size, which f11 did not need.
+- Setup misses by 0.017 ns at the slow corner in run f12 on one endpoint, from
+  `registers.result_select[1][4]` to `registers.core_rdata[8]`. The repair
+  stage's round 1 met setup (+0.008 ns) but broke hold at the fast corner
+  (-0.048 ns inside fit lane 0, whose capture clock arrived 277 ps after the
+  launch on the rerouted trunks) and was not kept.
+- 104 nets break the antenna ratio in run f12 (up to 407.45 on Metal3). They are
+  the detailed route's own, which the dropped round 1 took to 1.
+- `electrical` fails on one pin in run f12: the scan register
+  `ingress.cal_x0[20]` drives 373.6 fF at the slow corner (limit 300 fF). The
+  repair stage sizes up the driver of each pin that the last extraction names,
+  and round 1 did so, but the round was not kept. Eight nets of the placement
+  stage's buffers and one synthesized gate have more than 8 loads in the
+  stage's own report (up to 21, from global route on); the sign-off's
+  `electrical` check does not list them.
+- 5 clock pins have up to 163.01 ps of slew at typical in run f12
+  (`fit.angle_unit.x[7]`), against 150 ps.
+- The repair stage's incremental global route stopped with GRT-0703 after its
+  setup repair in four starts of run e5 (`runs/fourteenth_pass.rst`). The stage
+  now routes the whole block globally after each round's repairs, and its
+  detailed route then took 1,091 s. The cause inside the router is not found.
 - Any detailed routing of a routed database rewires every net, 91,607 on run
   r9's routes. Where the router keeps a wire of the trunk's double-width rule,
   it writes some of its segments as single points, which cut `clk_core` at its
@@ -120,21 +134,19 @@ lane clock gate's enable to 1 in a copy of the RTL under `build/`.
   does. The stage destroys those nets' wires before each route, which left
   no open net on r9 (trial W1) and in every round since. The cause inside the
   router is not traced.
-- Global-route slack differs from sign-off by up to 768 ps (95th percentile
-  455 ps, run f11), against 200 ps. On run f10's worst paths the estimate gives
+- Global-route slack differs from sign-off by up to 805 ps (95th percentile
+  415 ps, run f12), against 200 ps. On run f10's worst paths the estimate gives
   the slowest nets 30 to 110% more load than the extraction, although every
   layer's total is within 3.4%, and the clock 180 to 270 ps more delay
   (`runs/twelfth_pass.rst`). Four settings of the estimates have been run
   through a whole pass without meeting the target (`runs/correlation.rst`).
-- In run f11, placement loses 476 ps and global route 234 ps at the 95th
-  percentile, against margins of 0.45 and 0.20 ns; the tree loses 278 ps
-  against 0.35 ns. Run f10 met all three. The cause has not been traced.
 - Placement and the tree estimate signal wire with the platform's 2.07 Ω/µm,
   about five times the fitted resistance of Metal2 to Metal5 (0.44 Ω/µm, run
   f7). The capacitance, 0.173 fF/µm, matches the fit.
 - The repair rounds reroute the clock trunks without balancing them again: slow
   insertion and skew grew from 2.444 and 0.437 ns (f8) to 2.533 and 0.530 ns
-  in f9, within the 2.7 and 0.6 ns of the specification.
+  in f9, within the 2.7 and 0.6 ns of the specification, and in run e5 the
+  rerouted trunks broke hold inside a fit lane.
 - The global-route stage's setup repair strings `buf_1` cells in series on
   long nets in the angle unit (twelve cells in run g12). Removing a chain on the
   global routes made the joined net return at 111 fF and another path worse
