@@ -181,6 +181,14 @@ stage's own report lists nine drivers with more than 8 loads (up to 21, from
 placement buffers and one synthesized gate), which appear at the end of global
 route. This was seen and not traced.
 
+The rows of ``signoff/pending`` are keyed to the items that their reasons name
+(``ulsync:slack:setup/func/slow_1p08V_125C``, the capacitance items at slow and
+typical, ``ulsync:antenna:nets`` and the clock slew items at typical), so that any
+other failure of those checks fails a run. ``signoff run --only
+antenna,clocks,electrical,slack`` on f12's database with those rows (run pk)
+reports each of the four checks OPEN, with every failing item under its row and
+no row left without a failing item.
+
 With the slew bound and the new synthesis, the estimates before detailed route
 were all met for the first time (placement +0.46 ns, global route +0.13 ns), and
 every stage loses less than its margin. The detailed route left setup 17 ps short

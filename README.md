@@ -32,7 +32,9 @@ within the specification at every corner (2.624 ns and 0.510 ns at slow). The
 layer RC lies within 7.4% of the extraction on every layer from Metal2 to
 TopMetal1, and every stage loses less than its margin. Global-route slack still
 differs from sign-off by up to 805 ps. Each miss stands in `signoff/pending` with
-its figure, keyed to the items it names. The flat block has one level, so flat
+its figure, keyed to the items it names; with those rows, `signoff run --only
+antenna,clocks,electrical,slack` on f12's database reports the four checks OPEN
+(run pk). The flat block has one level, so flat
 timing across a hierarchy does not apply.
 
 The integration notes (*ULSYNC interface*, section Integration notes) carry the
